@@ -8,6 +8,8 @@ module sgs_reset_sync #(
 );
 
   logic [STAGES-1:0] chain;
+  logic              functional_mode;
+  logic              release_n;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -17,7 +19,25 @@ module sgs_reset_sync #(
     end
   end
 
-  // test mode hands reset to the tester
-  assign rst = test_mode ? ~reset_n : ~chain[STAGES-1];
+  // Test mode hands reset to the tester. The bypass is built from fixed kit
+  // cells, because synthesis otherwise adds a consensus term on the raw reset
+  // that case analysis of test_mode cannot cut.
+  INVx2_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (chain[STAGES-1]),
+    .A2 (functional_mode),
+    .B1 (reset_n),
+    .B2 (test_mode),
+    .Y  (release_n)
+  );
+
+  INVx2_ASAP7_75t_R u_invert (
+    .A (release_n),
+    .Y (rst)
+  );
 
 endmodule
