@@ -10,7 +10,7 @@ set scan_enable_net [$scan_enable getNet]
 # flops by master
 # Each DFFHQN becomes the SDFH of the same drive and threshold voltage. The
 # reset synchronizer flops are DFFASRHQN, which have no scan twin, and stay
-# out of the chains. Any other register has no plan here and stops the run.
+# out of the chains. Any other register stops the run.
 set plain {}
 set kept 0
 foreach inst [$block getInsts] {
@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
       error "scan swap: [$inst getName] ($master_name) has an asynchronous reset outside a reset synchronizer"
     }
     incr kept
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+  } elseif {[string match SDF* $master_name]} {
+    error "scan swap: [$inst getName] is already a $master_name"
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
     error "scan swap: [$inst getName] is a $master_name, which has no scan twin"
   }
 }
