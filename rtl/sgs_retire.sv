@@ -235,8 +235,8 @@ module sgs_retire (
     end
   end
 
-  // One link waits at a time. The intake write of a command is taken only after the link that its
-  // allocation made has been written or dropped, and intake takes no new command before that write.
+  // one link waits at a time: the intake write of a command is taken only after the link that its
+  // allocation made has been written or dropped, and intake takes no new command before that write
   always_ff @(posedge clk) begin
     if (rst) begin
       link_pending <= 1'b0;

@@ -159,8 +159,8 @@ module sgs_tally (
     entry_wait  <= next_wait;
   end
 
-  // Ready looks one cycle ahead and falls while both entries and the port register are taken. A
-  // completion about to be dropped still counts, which keeps the allocated lookup out of this path.
+  // ready looks one cycle ahead and falls while both entries and the port register are taken; a
+  // completion about to be dropped still counts, which keeps the allocated lookup out of this path
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid  <= 1'b0;
