@@ -6,7 +6,6 @@ module sgs_fetch_classify
 
   input  logic                        queue_valid,
   input  logic [3:0]                  queue_tag,
-  input  logic [3:0]                  queue_end,
   input  logic [CMD_INDEX_WIDTH-1:0]  queue_cmd,
   input  logic [31:0]                 queue_total_len,
   input  logic                        queue_zero,
@@ -28,6 +27,8 @@ module sgs_fetch_classify
   output logic                        class_end,
   output logic [2:0]                  class_status,
 
+  output logic                        active,
+  output logic [3:0]                  active_tag,
   output logic                        end_valid,
   output logic [3:0]                  end_tag,
   output logic                        busy
@@ -67,17 +68,10 @@ module sgs_fetch_classify
   logic shorter;
   logic exact;
 
+  // the buffer loads the head only from slots of the active command, so an
+  // entry left in it when the command ends is dropped here
   assign head_match = head_valid && active_q && head_tag == tag_q && head_kind != KIND_NONE;
-  // an entry is live while its tag lies between the active or next command
-  // and the newest one in the queue
-  logic [3:0] window_start;
-  logic [3:0] head_offset;
-  logic [3:0] window_size;
-
-  assign window_start = active_q ? tag_q : queue_tag;
-  assign head_offset = head_tag - window_start;
-  assign window_size = queue_end - window_start;
-  assign head_stale = head_valid && (head_kind == KIND_NONE || head_offset >= window_size);
+  assign head_stale = head_valid && !head_match;
   assign is_last = head_kind == KIND_LAST;
   assign is_error = head_kind == KIND_ERROR;
   assign zero_len = head_len == 32'd0;
@@ -189,6 +183,8 @@ module sgs_fetch_classify
   assign class_end = out_end_q;
   assign class_status = out_status_q;
 
+  assign active = active_q;
+  assign active_tag = tag_q;
   assign end_valid = end_valid_q;
   assign end_tag = end_tag_q;
   assign busy = active_q || out_valid_q || end_valid_q;
