@@ -1,0 +1,64 @@
+# equivalence of the flow's last netlist with the RTL
+
+EQUIVALENCE_BUILD := build/equivalence
+EQUIVALENCE_NETLIST ?= $(or $(FINAL_NETLIST),$(EQUIVALENCE_BUILD)/netlists/7_place.v)
+EQUIVALENCE_HINTS ?= $(BUILD)/synth_stages
+EQUIVALENCE_THREADS ?= $(THREADS)
+EQUIVALENCE_BUDGET_S ?= 1800
+
+# functional mode only: scan and test mode held off, scan outputs compared nowhere
+EQUIVALENCE_CLOCKS := clk_core hclk scan_clk
+EQUIVALENCE_CONSTANTS := scan_en=0 test_mode=0
+EQUIVALENCE_REMOVED_PORTS := scan_out
+
+# the deliberate fault of equivalence-bad
+EQUIVALENCE_BAD_NET := ret_valid
+EQUIVALENCE_BAD_INVERTER := INVx1_ASAP7_75t_R
+
+# cells without logic, left out of netlists written from a layout
+EQUIVALENCE_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+
+EQUIVALENCE_LIBERTY = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+EQUIVALENCE_JOB = python3 tools/equivalence_job.py --reference $(EQUIVALENCE_BUILD)/reference.v \
+  --netlist $(EQUIVALENCE_NETLIST) --top $(TOP) --liberty $(EQUIVALENCE_LIBERTY) \
+  --clock $(EQUIVALENCE_CLOCKS) --constant $(EQUIVALENCE_CONSTANTS) \
+  --remove-port $(EQUIVALENCE_REMOVED_PORTS) --hints $(EQUIVALENCE_HINTS) \
+  --budget $(EQUIVALENCE_BUDGET_S) --threads $(EQUIVALENCE_THREADS)
+
+.PHONY: equivalence equivalence-bad
+
+# reference from the RTL, without the scan outputs that only the layout drives
+$(EQUIVALENCE_BUILD)/reference.v: $(RTL_LIST) $(RTL_SOURCES)
+	@mkdir -p $(@D)
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) --threads $(EQUIVALENCE_THREADS) \
+	  --findings $(EQUIVALENCE_BUILD)/reference_findings.txt -o $@ $(RTL_SOURCES) \
+	  > $(EQUIVALENCE_BUILD)/reference.log 2>&1 || { tail -n 20 $(EQUIVALENCE_BUILD)/reference.log; exit 1; }
+
+# netlist of a layout stage
+$(EQUIVALENCE_BUILD)/netlists/%.v: $(BUILD)/%.odb
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $< '$(EQUIVALENCE_PHYSICAL_CELLS)' $@ > $(@:.v=.tcl)
+	$(LAYOUT) $(@:.v=.tcl) > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }
+
+# Only exit 0 passes. Exit 2 (no answer within the budget) can hide a real
+# difference, so it fails like any other code.
+equivalence: $(EQUIVALENCE_BUILD)/reference.v $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v
+	rm -rf $(EQUIVALENCE_BUILD)/check
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/check
+	cd "$$(realpath $(EQUIVALENCE_BUILD)/check)" && \
+	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
+	  status=$$(cat exit_code); grep 'Verdict' run.log; \
+	  if [ "$$status" != 0 ]; then echo "error: $(EQUIVALENCE_NETLIST) is not proved equal to the RTL (exit $$status)"; exit 1; fi
+
+# The same job on a copy with the driver of one output inverted must end as
+# not equivalent (exit 1) and name that output.
+equivalence-bad: $(EQUIVALENCE_BUILD)/reference.v $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v
+	rm -rf $(EQUIVALENCE_BUILD)/bad
+	$(EQUIVALENCE_JOB) --work $(EQUIVALENCE_BUILD)/bad \
+	  --invert-driver $(EQUIVALENCE_BAD_NET) --inverter $(EQUIVALENCE_BAD_INVERTER)
+	cd "$$(realpath $(EQUIVALENCE_BUILD)/bad)" && \
+	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
+	  status=$$(cat exit_code); grep 'Verdict' run.log; \
+	  if [ "$$status" != 1 ]; then echo "error: the inverted $(EQUIVALENCE_BAD_NET) gave exit $$status, not 1"; exit 1; fi; \
+	  grep -q '$(EQUIVALENCE_BAD_NET)' report.json || { echo "error: the report does not name $(EQUIVALENCE_BAD_NET)"; exit 1; }
