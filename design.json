@@ -80,7 +80,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=latency",
       "+test=retire_order",
-      "+test=errors"
+      "+test=errors",
+      "+test=link_guard"
     ]
   },
   "spec": "doc/interface.rst",
@@ -93,8 +94,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

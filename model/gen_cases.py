@@ -113,10 +113,16 @@ class Case:
     def reset_core(self, cycles=8):
         self.op(OP_RESET_CORE, cycles)
 
-    def reset_ahb(self, cycles=8, first_write=None, write_in_reset=None, window=False):
-        """write_in_reset is (offset, value, hclk cycles after the assertion)."""
+    def reset_ahb(self, cycles=8, first_write=None, write_in_reset=None, window=False, stalled_write=None):
+        """write_in_reset is (offset, value, hclk cycles after the assertion). stalled_write is
+        (offset, value) of a write in the first cycle after the release, in whose stalled data
+        phase hresetn is asserted again, so that the write is lost."""
         data = 4 if window else 0
         self.config.reset()
+        if stalled_write is not None:
+            assert first_write is None
+            offset, value = stalled_write
+            data |= 8 | (offset << 8) | ((value & 0xFFFFFFFF) << 32)
         if write_in_reset is not None:
             offset, value, delay = write_in_reset
             data |= 2 | (offset << 16) | (delay << 40) | ((value & 0xFFFFFFFF) << 64)
@@ -173,7 +179,7 @@ class Case:
         return command_id
 
     def command(self, list_address, total, requester, command_id, write=None, gap=0, no_order=False,
-                alternatives=None):
+                alternatives=None, round_robin=False, alternating=False):
         """Push a command; with alternatives, any of those (granule, fold) settings may cut it."""
         if write is None:
             write = self.random.getrandbits(1)
@@ -182,7 +188,8 @@ class Case:
         if self.random.random() < 0.2:
             word |= self.random.getrandbits(11) << 117
         # expected line: retire word 63:0, subrequest hash 127:64, count 159:128, bytes 191:160,
-        # granule code 194:192, no order check 195, write 196, present 255:252
+        # granule code 194:192, no order check 195, write 196, overtaking check 197, alternation check 198,
+        # present 255:252
         settings = alternatives or [(self.config.granule, self.config.fold)]
         assert len(settings) <= 3
         for index, (granule, fold) in enumerate(settings):
@@ -191,6 +198,7 @@ class Case:
             count, length, digest = result.fingerprint()
             line = result.retire_word | (digest << 64) | (count << 128) | (length << 160)
             line |= (ref.stored_granule(granule) << 192) | (int(no_order) << 195) | (write << 196) | (0xA << 252)
+            line |= (int(round_robin) << 197) | (int(alternating) << 198)
             if index == 0:
                 self.results[command_id] = result
             else:
@@ -308,7 +316,8 @@ def case_workload(seed):
 
 
 def case_aligned(seed):
-    """DR-3: aligned 4 KB elements without fold; DR-12 and DR-13: credits and a full queue."""
+    """DR-3: aligned 4 KB elements without fold; DR-12 and DR-13: credits and a full queue; lanes
+    that wait for one channel take turns."""
     case = Case("aligned", seed)
     case.op(OP_LIMIT, 0, 60000)
     case.label("DR-3")
@@ -339,13 +348,34 @@ def case_aligned(seed):
         case.op(OP_WAIT_SUBS, passing, 3000)
         case.op(OP_WAIT_RETIRED, passing)
 
-        # DR-13: more than a queue of pieces for the channel, then ready: one transfer a cycle
+        # DR-13: more than a queue of pieces for the channel, then ready: one transfer a cycle,
+        # and the lanes that wait for the channel take turns
         case.label("DR-13 %d" % channel)
-        case.command(*one_channel_list(case, channel, 40, 256, channel))
+        case.command(*one_channel_list(case, channel, 64, 256, channel), round_robin=True)
         case.wait(400)
-        case.op(OP_EXPECT_STREAM, channel, 160)
+        case.op(OP_EXPECT_STREAM, channel, 128 + 64)
         case.sink_mode(READY_FULL, channels=1 << channel)
         case.drain()
+
+    # Two elements of two pieces each, both for one blocked channel, wait in two lanes: the
+    # grants alternate between them. Each filler moves the dispatcher on by two lanes, so the
+    # two pairs take all four lanes.
+    case.configure(0, 0b011)
+    for channel in range(8):
+        for index in range(2):
+            case.label("turns %d" % channel)
+            case.sink_mode(READY_LOW, channels=1 << channel)
+            case.command(*one_channel_list(case, channel, 128, 256, channel))
+            command_id = case.new_id()
+            words = [ref.encode_element(data_address(command_id, element, two_piece_offset(case, command_id, element,
+                                                                                           channel)),
+                                        512, ref.TYPE_LAST if element else ref.TYPE_DATA)
+                     for element in range(2)]
+            list_address, _ = case.place_segments([words])
+            case.command(list_address, 1024, 8 + channel, command_id, alternating=True)
+            case.wait(300)
+            case.sink_mode(READY_FULL, channels=1 << channel)
+            case.drain()
 
     # queues backed up behind slow ports on every channel
     case.label("backlog")
@@ -377,6 +407,18 @@ def one_channel_list(case, channel, count, length, requester=0):
         words.append(ref.encode_element(data_address(command_id, element, offset), length, kind))
     list_address, _ = case.place_segments([words])
     return list_address, count * length, requester, command_id
+
+
+def two_piece_offset(case, command_id, element, channel):
+    """Offset of a 512 B element whose two 256 B pieces both go to the given channel."""
+    granule_bits = 8 + case.config.granule
+    assert granule_bits == 8
+    for offset in range(0, 1 << 20, 256):
+        pieces = ref.cut_element(data_address(command_id, element, offset), 512, granule_bits, case.config.fold, 0,
+                                 False, 0)
+        if [piece.channel for piece in pieces] == [channel, channel]:
+            return offset
+    raise ValueError("no element of two pieces on channel %d" % channel)
 
 
 def random_elements(case, command_id, rng):
@@ -577,6 +619,16 @@ def case_reset_ahb(seed):
         case.ahb_check(ref.REG_FOLD, ref.FOLD_RESET)
         traffic(case, rng, 2)
         case.drain()
+
+    # hresetn again while the data phase of the first write after it is stalled
+    case.label("ahb stalled")
+    case.configure(3, 0x1A5)
+    traffic(case, rng, 4)
+    case.reset_ahb(8, stalled_write=(ref.REG_GRANULE, 2))
+    case.ahb_check(ref.REG_GRANULE, ref.GRANULE_RESET)
+    case.ahb_check(ref.REG_FOLD, ref.FOLD_RESET)
+    traffic(case, rng, 2)
+    case.drain()
 
     # hresetn in each core cycle of a configuration transfer. Commands taken
     # meanwhile may be cut with the setting before the write, the written one or
@@ -896,6 +948,84 @@ def case_errors(seed):
     return case
 
 
+def empty_run(case, count, links=0, data=None):
+    """Write count elements that carry no bytes, links first and zero-length data elements after
+    them, then the given element words; return the list address. Each link skips one entry, which
+    holds a reserved element that must not be read."""
+    data = data or []
+    start = case.allocate(16 * (count + links + len(data)))
+    address = start
+    for index in range(count):
+        if index < links:
+            case.memory.write_element(address, ref.encode_element(address + 32, case.random.getrandbits(32),
+                                                                  ref.TYPE_LINK))
+            case.memory.write_element(address + 16, ref.encode_element(0, 0, ref.TYPE_RESERVED))
+            address += 32
+        else:
+            case.memory.write_element(address, ref.encode_element(case.random.getrandbits(44), 0, ref.TYPE_DATA))
+            address += 16
+    for word in data:
+        case.memory.write_element(address, word)
+        address += 16
+    return start
+
+
+def case_link_guard(seed):
+    """Runs of elements that carry no bytes, links and zero-length data elements alike."""
+    case = Case("link_guard", seed)
+    case.op(OP_LIMIT, 0, 16000)
+    case.sink_mode(READY_FULL, latency=(4, 20))
+    case.memory_mode((4, 16))
+    case.retire_mode(READY_FULL)
+
+    # 15 in a row are passed over, 16 end the command
+    case.label("empty runs")
+    for count, links in ((15, 0), (16, 0), (15, 7), (16, 8), (16, 15), (300, 0)):
+        command_id = case.new_id()
+        last = ref.encode_element(data_address(command_id, 0, 0x40), 600, ref.TYPE_LAST)
+        case.command(empty_run(case, count, links, [last]), 600, 3, command_id)
+        case.single(count % 8, requester=4)
+    case.drain()
+
+    # a data element with bytes starts the count again
+    case.label("guard restart")
+    command_id = case.new_id()
+    second = empty_run(case, 14, 0, [ref.encode_element(data_address(command_id, 2, 0x80), 300, ref.TYPE_LAST)])
+    middle = empty_run(case, 14, 0, [ref.encode_element(data_address(command_id, 1, 0x80), 300, ref.TYPE_DATA),
+                                     ref.encode_element(second, 0, ref.TYPE_LINK)])
+    words = [ref.encode_element(data_address(command_id, 0, 0x80), 300, ref.TYPE_DATA),
+             ref.encode_element(middle, 0, ref.TYPE_LINK)]
+    list_address, _ = case.place_segments([words])
+    case.command(list_address, 900, 3, command_id)
+    case.drain()
+
+    # lists that loop through zero-length data elements; these never end without the guard
+    case.label("empty loops")
+    command_id = case.new_id()
+    start = case.allocate(32)
+    case.memory.write_element(start, ref.encode_element(0, 0, ref.TYPE_DATA))
+    case.memory.write_element(start + 16, ref.encode_element(start, 0, ref.TYPE_LINK))
+    case.command(start, 4096, 5, command_id)
+    command_id = case.new_id()
+    start = case.allocate(48)
+    case.memory.write_element(start, ref.encode_element(data_address(command_id, 0, 0x20), 500, ref.TYPE_DATA))
+    case.memory.write_element(start + 16, ref.encode_element(0, 0, ref.TYPE_DATA))
+    case.memory.write_element(start + 32, ref.encode_element(start + 16, 0, ref.TYPE_LINK))
+    case.command(start, 2000, 5, command_id)
+    command_id = case.new_id()
+    first = case.allocate(48)
+    second = case.allocate(48)
+    for here, there in ((first, second), (second, first)):
+        case.memory.write_element(here, ref.encode_element(0, 0, ref.TYPE_DATA))
+        case.memory.write_element(here + 16, ref.encode_element(0, 0, ref.TYPE_DATA))
+        case.memory.write_element(here + 32, ref.encode_element(there, 0, ref.TYPE_LINK))
+    case.command(first, 1000, 5, command_id)
+    case.simple([(700, 0x30, ref.MARK_NORMAL)], requester=5)
+    case.drain()
+    case.op(OP_CHECK_COUNTERS)
+    return case
+
+
 def first_command(case, test=lambda line: True):
     for command_id in sorted(case.expected):
         if test(case.expected[command_id]):
@@ -951,6 +1081,7 @@ RUNS = {
     "latency": lambda: case_latency(7),
     "retire_order": lambda: case_retire_order(8),
     "errors": lambda: case_errors(9),
+    "link_guard": lambda: case_link_guard(10),
 }
 
 

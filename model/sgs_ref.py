@@ -34,7 +34,7 @@ LIST_ERR = 1 << 2
 ADDR_ERR = 1 << 3
 LEN_ERR = 1 << 4
 
-LINK_LIMIT = 16
+EMPTY_RUN_LIMIT = 16
 
 # register map
 REG_ID = 0x00
@@ -238,7 +238,7 @@ def split_command(command_word, memory, granule, fold, step_limit=100000):
         return result
 
     pointer = command["list_address"] & ~0xF & MASK64
-    links = 0
+    empty_run = 0
     issued = []
     for _ in range(step_limit):
         if memory.beat_fails(pointer):
@@ -248,20 +248,22 @@ def split_command(command_word, memory, granule, fold, step_limit=100000):
         if kind == TYPE_RESERVED:
             result.status |= LIST_ERR
             break
-        if kind == TYPE_LINK:
-            links += 1
-            if links >= LINK_LIMIT:
+        if kind == TYPE_LAST and length == 0:
+            result.status |= LEN_ERR
+            break
+
+        # loop guard: links and zero-length data elements carry no bytes
+        if kind == TYPE_LINK or length == 0:
+            empty_run += 1
+            if empty_run >= EMPTY_RUN_LIMIT:
                 result.status |= LIST_ERR
                 break
-            pointer = address & ~0xF & MASK64
+            if kind == TYPE_LINK:
+                pointer = address & ~0xF & MASK64
+            else:
+                pointer = (pointer + 16) & MASK64
             continue
-        links = 0
-        if length == 0:
-            if kind == TYPE_LAST:
-                result.status |= LEN_ERR
-                break
-            pointer = (pointer + 16) & MASK64
-            continue
+        empty_run = 0
         if address + length - 1 >= ADDRESS_LIMIT:
             result.status |= ADDR_ERR
             break
@@ -430,6 +432,38 @@ def self_test():
         memory.write_element(base + 16 * count, encode_element(0x7000, 64, TYPE_LAST))
         result = split_command(encode_command(base, 64, 2, 0, 0), memory, 0, 0)
         expect("links %d" % count, result.status, want)
+
+    # zero-length data elements count towards the guard like links
+    memory.write_element(0x1B00, encode_element(0x0, 0, TYPE_DATA))
+    memory.write_element(0x1B10, encode_element(0x1B00, 0, TYPE_LINK))
+    result = split_command(encode_command(0x1B00, 100, 2, 0, 0), memory, 0, 0)
+    expect("empty loop", (result.status, len(result.pieces)), (LIST_ERR, 0))
+    memory.write_element(0x1C00, encode_element(0xA000, 100, TYPE_DATA))
+    memory.write_element(0x1C10, encode_element(0x0, 0, TYPE_DATA))
+    memory.write_element(0x1C20, encode_element(0x1C10, 0, TYPE_LINK))
+    result = split_command(encode_command(0x1C00, 300, 2, 0, 0), memory, 0, 0)
+    expect("loop after data", (result.status, [decode_subrequest(p.word)["length"] for p in result.pieces]),
+           (LIST_ERR, [100]))
+    for count, links, want in ((15, 0, 0), (16, 0, LIST_ERR), (15, 7, 0), (16, 8, LIST_ERR)):
+        base = 0x20000 + count * 0x800 + links * 0x40
+        address = base
+        for k in range(count):
+            if k < links:
+                memory.write_element(address, encode_element(address + 32, 0, TYPE_LINK))
+                address += 32
+            else:
+                memory.write_element(address, encode_element(0x0, 0, TYPE_DATA))
+                address += 16
+        memory.write_element(address, encode_element(0x7000, 64, TYPE_LAST))
+        result = split_command(encode_command(base, 64, 2, 0, 0), memory, 0, 0)
+        expect("empty run %d with %d links" % (count, links), result.status, want)
+    for k in range(10):
+        memory.write_element(0x1D00 + 16 * k, encode_element(0x0, 0, TYPE_DATA))
+        memory.write_element(0x1DB0 + 16 * k, encode_element(0x0, 0, TYPE_DATA))
+    memory.write_element(0x1DA0, encode_element(0xB000, 64, TYPE_DATA))
+    memory.write_element(0x1E50, encode_element(0xC000, 64, TYPE_LAST))
+    result = split_command(encode_command(0x1D00, 128, 2, 0, 0), memory, 0, 0)
+    expect("data resets the guard", (result.status, len(result.pieces)), (0, 2))
 
     # a loop through a data element ends at the total length
     memory.write_element(0x1600, encode_element(0x9000, 100, TYPE_DATA))

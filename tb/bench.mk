@@ -13,7 +13,7 @@ BENCH_MACROS := $(wildcard tb/macros/*.v)
 BENCH_RTL = $(shell test -f $(BENCH_RTL_LIST) && sed -e 's://.*$$::' -e '/^ *[-+]/d' $(BENCH_RTL_LIST))
 
 # runs, by the name that make and the logs use
-BENCH_RUNS := workload aligned random random_seed2 reset_core reset_ahb reset_min latency retire_order errors
+BENCH_RUNS := workload aligned random random_seed2 reset_core reset_ahb reset_min latency retire_order errors link_guard
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_aligned := +test=aligned
 BENCH_ARGS_random := +test=random +seed=1
@@ -24,6 +24,7 @@ BENCH_ARGS_reset_min := +test=reset_min +verilator+rand+reset+2 +verilator+seed+
 BENCH_ARGS_latency := +test=latency
 BENCH_ARGS_retire_order := +test=retire_order
 BENCH_ARGS_errors := +test=errors
+BENCH_ARGS_link_guard := +test=link_guard
 
 .PHONY: bench bench-build bench-model bench-checks bench-cases-check cases $(addprefix bench-,$(BENCH_RUNS))
 

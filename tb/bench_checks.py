@@ -27,6 +27,10 @@ CHECKS = {
     "completion": ("errors", ["+break=completion"], None, "retired with"),
     "slot": ("errors", ["+break=slot"], None, "moved from slot"),
     "latency": ("latency", ["+latency_limit=2"], None, "completion-to-retire latency"),
+    "overtaking": ("aligned", ["+overtake_limit=0"], None, "later elements"),
+    "alternation": ("aligned", ["+break=alternation"], None, "in a row"),
+    "cmd_ready": ("reset_core", ["+ready_bound=10"], None, "cmd_ready still low"),
+    "hreadyout": ("reset_ahb", ["+break=hreadyout"], None, "just after hresetn"),
     "missing": ("errors", ["+cases=build/bench/nowhere"], None, "cannot read"),
 }
 

@@ -8,6 +8,13 @@ module sgs_tb;
   localparam int CHANNELS = 8;
   localparam int PROGRAM_WORDS = 4096;
   localparam int LATENCY_LIMIT = 9;
+  localparam int LANES = 4;
+  // A lane holds up to four one-piece elements (next, cut, precomputed, presented), and while it
+  // waits, each other lane is granted once per grant of its own.
+  localparam int LANE_ELEMENTS = 4;
+  localparam int OVERTAKE_LIMIT = (LANES - 1) * LANE_ELEMENTS;
+  // clk_core cycles from the later reset release to cmd_ready, at a 2.5 ns hclk
+  localparam int CFG_READY_BOUND = 14;
   localparam int WAIT_LIMIT = 40000;
   localparam int ERROR_LIMIT = 20;
 
@@ -115,11 +122,14 @@ module sgs_tb;
   string         cases = "tests/cases";
   string         break_check = "";
   int            latency_limit = LATENCY_LIMIT;
+  int            overtake_limit = OVERTAKE_LIMIT;
+  int            ready_bound = CFG_READY_BOUND;
   logic          trace = 1'b0;
   logic [63:0]   seed = 64'd1;
   logic [159:0]  program_words [0:PROGRAM_WORDS-1];
   // expected line: retire word 63:0, subrequest hash 127:64, count 159:128, bytes 191:160,
-  // granule code 194:192, no order check 195, write 196, present 255:252
+  // granule code 194:192, no order check 195, write 196, overtaking check 197, alternation check 198,
+  // present 255:252
   logic [255:0]  expected [0:ALTERNATIVES*IDS-1];
 
   // scoreboard
@@ -151,6 +161,14 @@ module sgs_tb;
   int            latency_worst = -1;
   int            alternative_seen [ALTERNATIVES];
   int            latency_samples = 0;
+  logic [255:0]  elements_seen [int];
+  int            previous_element [int];
+  int            overtake_worst = -1;
+  logic          ready_after_reset = 1'b1;
+  logic          ready_pending = 1'b0;
+  longint        ready_start = 0;
+  int            ready_worst = -1;
+  int            ready_samples = 0;
   longint        cycle_limit = 200000;
   longint        last_progress = 0;
   string         current_case = "start";
@@ -461,6 +479,8 @@ module sgs_tb;
     #(core_period * 0.1);
     $display("FIGURE cycles %0d", edges);
     if (latency_samples > 0) $display("FIGURE completion_to_retire_cycles %0d", latency_worst);
+    if (ready_samples > 0) $display("FIGURE cmd_ready_after_reset_cycles %0d", ready_worst);
+    if (overtake_worst >= 0) $display("most later elements granted ahead of one element: %0d", overtake_worst);
     if (alternative_seen[0] + alternative_seen[1] + alternative_seen[2] > 0) begin
       $display("commands cut while the configuration changed: %0d with the setting before, %0d with the written one, %0d with the reset values",
                alternative_seen[0], alternative_seen[1], alternative_seen[2]);
@@ -608,6 +628,8 @@ module sgs_tb;
       end
       last_local[key] = local_address;
     end
+    if (expected[id][197]) check_overtaking(channel, id, int'(local_address[24:17]));
+    if (expected[id][198]) check_alternation(channel, id, int'(local_address[24:17]));
     seen_count[id]++;
     seen_bytes[id] += length;
     seen_hash[id] += mix(channel, word);
@@ -615,6 +637,32 @@ module sgs_tb;
     if (seen_count[id] > count_limit(id)) begin
       fail($sformatf("channel %0d subrequest %h: command %0d expects only %0d", channel, word, id, count_limit(id)));
     end
+  endfunction
+
+  // One-piece elements of one command that all wait for one channel: round-robin grants bound
+  // how many later elements can leave the channel ahead of an element.
+  function automatic void check_overtaking(input int channel, input int id, input int element);
+    int overtaken;
+    if (!elements_seen.exists(id)) elements_seen[id] = '0;
+    overtaken = 0;
+    for (int later = element + 1; later < 256; later++) begin
+      if (elements_seen[id][later]) overtaken++;
+    end
+    if (overtaken > overtake_worst) overtake_worst = overtaken;
+    if (overtaken > overtake_limit) begin
+      fail($sformatf("channel %0d: element %0d of command %0d granted after %0d later elements", channel, element,
+                     id, overtaken));
+    end
+    elements_seen[id][element] = 1'b1;
+  endfunction
+
+  // two elements of two pieces each that wait in two lanes for one channel take turns
+  function automatic void check_alternation(input int channel, input int id, input int element);
+    if (previous_element.exists(id) && (previous_element[id] == element) != (break_check == "alternation")) begin
+      fail($sformatf("channel %0d: two pieces of element %0d of command %0d in a row while the other waited", channel,
+                     element, id));
+    end
+    previous_element[id] = element;
   endfunction
 
   function automatic void observe_completion(input int channel, input logic [47:0] word, input logic [63:0] edge_number);
@@ -798,6 +846,45 @@ module sgs_tb;
     if (!core_rst_n && edges >= 2) check_quiet("core reset");
   end
 
+  // cmd_ready after a core reset, counted from the later of the two releases
+  always @(negedge core_rst_n) begin
+    ready_after_reset = 1'b1;
+    ready_pending = 1'b0;
+  end
+
+  always @(posedge core_rst_n or posedge hresetn) begin
+    if (core_rst_n && hresetn && ready_after_reset) begin
+      ready_start = longint'(edges);
+      ready_pending = 1'b1;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    longint cycles;
+    if (ready_pending && core_rst_n && hresetn) begin
+      cycles = longint'(edges) - ready_start;
+      if (cmd_ready) begin
+        $display("cmd_ready %0d cycles after the reset", cycles);
+        ready_samples++;
+        if (int'(cycles) > ready_worst) ready_worst = int'(cycles);
+        ready_pending = 1'b0;
+        ready_after_reset = 1'b0;
+      end else if (cycles >= longint'(ready_bound)) begin
+        fail($sformatf("cmd_ready still low %0d cycles after the reset", cycles));
+        ready_pending = 1'b0;
+        ready_after_reset = 1'b0;
+      end
+    end
+  end
+
+  // hreadyout rises with the assertion of hresetn, before the next hclk edge
+  always @(negedge hresetn) begin
+    #0.01;
+    if (ahb_edges > 0 && ahb_hreadyout == (break_check == "hreadyout")) begin
+      fail($sformatf("hreadyout %0d just after hresetn was asserted", ahb_hreadyout));
+    end
+  end
+
   // the sequencer acts just after each rising edge, once the scoreboard has
   // taken the transfers of that edge.
   task automatic tick();
@@ -966,6 +1053,21 @@ module sgs_tb;
         end
       end
     join
+    if (data[3]) begin
+      ahb_request_write = 1'b1;
+      ahb_request_address = 32'(data[15:8]);
+      ahb_request_data = data[63:32];
+      ahb_request_count = ahb_request_count + 1;
+
+      // the first edge after the release takes the address phase, and the data phase waits
+      @(posedge hclk);
+      #(ahb_period * 0.3);
+      if (ahb_hreadyout) fail("no stalled data phase after hresetn");
+      hresetn = 1'b0;
+      ahb_reset_start = $realtime;
+      while (ahb_done_count != ahb_request_count) @(posedge hclk);
+      release_ahb_reset(cycles);
+    end
     if (data[0]) begin
       ahb_write(32'(data[15:8]), data[63:32]);
     end
@@ -1240,6 +1342,8 @@ module sgs_tb;
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("break=%s", break_check));
     void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("overtake_limit=%d", overtake_limit));
+    void'($value$plusargs("ready_bound=%d", ready_bound));
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) seed = seed * 64'h2545_F491_4F6C_DD1D + 1;
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);

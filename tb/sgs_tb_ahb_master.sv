@@ -42,7 +42,7 @@ module sgs_tb_ahb_master (
   state_t      state = STATE_IDLE;
   logic [63:0] random_state = 64'h0;
   logic        seeded = 1'b0;
-  int          reset_edges = 0;
+  logic        clocked = 1'b0;
   int          wait_states = 0;
   logic        data_write = 1'b0;
   logic [31:0] data_value = 32'h0;
@@ -69,13 +69,9 @@ module sgs_tb_ahb_master (
     return random_state;
   endfunction
 
-  // the slave must keep hreadyout high while it is in reset
+  // before the first edge the slave's bus reset flop may still be unknown
   always @(posedge hclk) begin
-    if (!hresetn) begin
-      reset_edges <= reset_edges + 1;
-    end else begin
-      reset_edges <= 0;
-    end
+    clocked <= 1'b1;
   end
 
   always @(negedge hclk) begin
@@ -87,7 +83,7 @@ module sgs_tb_ahb_master (
       seeded = 1'b1;
     end
     driving = hresetn || request_in_reset;
-    if (!hresetn && reset_edges >= 2 && !hreadyout) begin
+    if (!hresetn && clocked && !hreadyout) begin
       errors++;
       $display("ERROR AHB: hreadyout low during hresetn");
     end
