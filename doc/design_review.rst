@@ -1,11 +1,12 @@
 Murdochite-SGS design review
 ============================
 
-The plan was reviewed twice against the requirements by reviewers who had no part in it.
-Each row gives a case that failed in the plan, its severity, the fix now in the
-specification, and the testbench run (``+test=NAME``) or flow run that covers it. Runs
-marked as planned are not yet in the testbench. The protocol models are run by
-``make model``.
+The plan was reviewed twice against the requirements by reviewers who had no part in it
+(rows DR and SR). Rows LF are faults of the reviewed plan that were found later, in
+simulation and in timing. Each row gives a case that failed, its severity, the fix now in
+the specification, and the testbench run (``+test=NAME``) with the cases that cover it, or
+the flow run. A case is named by its label, which the testbench prints as a ``CASE`` line
+when the case starts. The protocol models are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -26,30 +27,31 @@ marked as planned are not yet in the testbench. The protocol models are run by
        a pending-link register gives a retire of the tail its successor, and a slot is
        picked only after its own context write. At most 4 port cycles a command and one
        command every 4 cycles.
-     - retire_order (second command swept from 4 cycles before to 8 after the first's
-       last completion, another requester retiring every cycle), sgs_pipeline model
+     - retire_order, cases DR-1 -4 to DR-1 +8 (second command swept from 4 cycles before
+       to 8 after the first's last completion, two other requesters retiring),
+       sgs_pipeline model
    * - DR-2
      - The head advanced only when the context word returned two cycles after the pick, so
        the same head slot was picked and freed three times.
      - serious
      - A requester is not picked again until its previous retire has advanced its head.
-     - retire_order (three commands of one requester done in one cycle), sgs_pipeline
-       model
+     - retire_order, cases DR-2 and DR-2 reverse (three commands of one requester done
+       together and in reverse order), sgs_pipeline model
    * - DR-3
      - A lane ran dry at every element boundary, giving 4 x 16/17 = 3.76 subrequests a
        cycle with 4 KB elements at a 256 B granule.
      - serious
      - Each lane holds a next element, filled while the current one is cut, and
        precomputes its first piece.
-     - aligned (4.00 grants a cycle over 10,000 cycles)
+     - aligned, case DR-3 (4,000 subrequests per 1,000 cycles)
    * - DR-4
      - Reserving space in a 16-element buffer allowed two bursts in flight, 2.4
        subrequests a cycle at a 100-cycle list latency.
      - serious
-     - A 32-element buffer with up to four bursts outstanding hides 128 cycles at 0.25
-       elements a cycle. The specification states the list latency and command size for
-       the full rate.
-     - workload (subrequests_per_kcycle)
+     - A 32-element buffer with up to four bursts outstanding. The specification states
+       the list latency and command size for the full rate. The claim that this hides
+       128 cycles was wrong (LF-1).
+     - workload, case workload (2,448 subrequests per 1,000 cycles)
    * - DR-5
      - An over-completion or a completion for a free slot left issued and completed
        unequal for good, so the slot never became done and its requester hung.
@@ -57,13 +59,15 @@ marked as planned are not yet in the testbench. The protocol models are run by
      - A channel is open while issued exceeds completed, a completion adds at most the
        difference and sets OVER, allocation clears count and issue-done, and completions
        for free slots are dropped and counted.
-     - errors, sgs_protocol model (faulty completion)
+     - errors, cases DR-5 duplicate, DR-5 overlong and DR-5 stale, sgs_protocol model
+       (faulty completion)
    * - DR-6
      - Flops behind a closed clock gate missed the synchronous reset, so a full output
        buffer kept its valid bit and sent a stale subrequest after reset.
      - serious
      - Every clock gate is enabled while its domain is in reset.
-     - reset_min (random start state), reset_core, four-state reset simulation
+     - reset_core, case DR-6 (full queues and output buffers at the reset), reset_min
+       (random start state), four-state reset simulation
    * - DR-7
      - A core reset alone let old R beats land on the first list read after reset and old
        completions on a reused slot. Forcing every ready low broke the AHB-Lite rule that
@@ -72,26 +76,30 @@ marked as planned are not yet in the testbench. The protocol models are run by
      - core_rst_n overlaps the resets of its port peers and hresetn that of the AHB-Lite
        master. Stray R beats and completions are dropped and counted. hreadyout is high
        during hresetn and transfers are ignored.
-     - reset_core, reset_ahb
+     - reset_core, cases core mid and DR-7 reads, reset_ahb, cases ahb mid and ahb
+       ignored 0 to 7, errors, case DR-7 stray
    * - DR-8
      - hresetn during a granule capture could deliver a code nobody wrote, and a core
        reset alone restored the default granule while the register still read 2 KB.
      - serious
      - The core ignores requests while the hclk domain is in reset. After either reset the
        whole configuration is sent again and cmd_ready stays low until the core holds it.
-     - reset_ahb, reset_core (first command after the reset cut at 2 KB), reset_min
+     - reset_core, case DR-8 core (first command after the reset cut at 2 KB), reset_ahb,
+       cases DR-8 ahb 0 to 31, reset_min
    * - DR-9
      - A granule change from 4 KB to 256 B while a command was cut sent one command's data
        under two address mappings.
      - serious
      - Granule and fold are latched per command at intake.
-     - random (granule changed during traffic), config (planned)
+     - random (both seeds), cases DR-9 0 onward (granule and fold changed every 8
+       commands during traffic)
    * - DR-10
      - Eight channel slices stacked on a 159 um east edge got 19 um each, but a 128x64
        macro is 33.6 um tall.
      - serious
-     - A grid of four rows and six columns at a 37.6 um pitch, row r holding channels 2r
-       and 2r+1 level with their pins, and three rows of eight below 157 um.
+     - A grid of four rows and six columns at a 36.72 um pitch (the track grid of the
+       macros' M4 pins), row r holding channels 2r and 2r+1 level with their pins, and
+       three rows of eight below 157 um.
      - floorplan check (macros legal and below the strip, channel pins inside their row)
    * - DR-11
      - An outline sized from the synthesized netlist lands near 67% once scan flops, taps
@@ -106,13 +114,14 @@ marked as planned are not yet in the testbench. The protocol models are run by
      - minor
      - Credits are 128 less the grants not yet dequeued, allowing for the cycle's grant
        and dequeue.
-     - credits (planned, sub_ready held low, exactly 128 grants)
+     - aligned, cases DR-12 0 to DR-12 7 (sub_ready held low, exactly 128 grants)
    * - DR-13
      - A two-entry output buffer refilled from registered state gave two subrequests every
        three cycles with ready held high.
      - minor
      - Three-entry output buffer, with ready also reaching the read request.
-     - aligned, credits (planned, full queue with ready high, one transfer a cycle)
+     - aligned, cases DR-13 0 to DR-13 7 (full queue, then ready high, one transfer a
+       cycle)
    * - DR-14
      - One hclk chain cannot match 15 balanced core chains, since the register block holds
        a few hundred flops.
@@ -126,31 +135,73 @@ marked as planned are not yet in the testbench. The protocol models are run by
      - Status bits per slot in flops beside the open-channel counts, set no later than the
        count update or issue-done, cleared at allocation and merged into the retire word.
        No status writes to the table, so a command costs 4 port cycles.
-     - errors, sgs_pipeline model
+     - errors, case failed (commands with a failed completion, a reserved element, a read
+       error and a list in unwritten memory retire with their error, the good ones after
+       them without), sgs_pipeline model
    * - SR-2
      - An AHB write in the first cycle after hresetn rose was acknowledged and lost.
      - serious
      - The address-phase register is reset directly from hresetn, and hreadyout is low in
        the data phase until the register block leaves reset.
-     - reset_ahb (access in the first cycle after the release), reset_min
+     - reset_ahb, cases ahb mid (write in the first cycle after the release) and ahb
+       stalled (hresetn again during that stalled data phase), reset_min, cases min ahb
+       and min both
    * - SR-3
      - Only a last element ended a command, so a list that looped back on itself hung
        every requester.
      - serious
      - Splitting stops at the total length, with LEN_ERR when the list is shorter or
-       longer, and LIST_ERR after 16 links in a row without data.
-     - errors, sgs_protocol model (self-linking list)
+       longer, and LIST_ERR after 16 elements in a row that carry no bytes (LF-3).
+     - errors, case lists (self-link, 15 and 16 links in a row, a loop back to the start,
+       lists longer and shorter than the total, total length 0), link_guard, cases empty
+       runs, guard restart and empty loops, sgs_protocol model (self-linking list)
    * - SR-4
      - hresetn in the middle of a configuration transfer could put a corrupt granule into
        use.
      - serious
      - The source register has no reset and is reloaded only when request and
        synchronized acknowledge are both low and the core has been seen out of reset.
-     - reset_min (hresetn in each cycle of a transfer), reset_ahb
+     - reset_ahb, cases DR-8 ahb 0 to 31 (hresetn in each core cycle of a transfer),
+       reset_core, cases core transfer 0 to 31, reset_min
    * - SR-5
      - Element addresses at or above 16 TB aliased onto other data in the 41-bit
        channel-local address.
      - serious
      - Range check before dispatch. The element is not issued and the command ends with
        ADDR_ERR.
-     - errors
+     - errors, case 16 TB (an element ending on the last byte below 2^44 and four that
+       reach or pass it)
+   * - LF-1
+     - The plan held that four bursts of eight elements hide a list latency of 128 cycles.
+       With one list read at a time the fetch delivered 0.250 elements a cycle up to 116
+       cycles and 0.230 at 128, because the block's own stages add to the round trip. The
+       next list was read only after the current one had ended, so every command boundary
+       cost a list latency, and the workload gave 2,112 subrequests per 1,000 cycles,
+       below the locked goal of 2,400.
+     - serious
+     - The buffer is four burst slots of eight elements, each tagged with its command, and
+       a second reader fetches the next command's list into at most two slots while the
+       current list is read. The specification states the rate condition from the
+       measured figures.
+     - workload, case workload (2,448 subrequests per 1,000 cycles), aligned, case DR-3
+       (4,000), random, errors, cases failed and lists, link_guard, reset_core, case DR-7
+       reads (list order and list ends across the overlap)
+   * - LF-2
+     - Synthesis built the test bypass of the reset synchronizers with a consensus term on
+       the raw reset that case analysis of test_mode could not cut. In functional mode
+       1,346 paths from core_rst_n and 162 from hresetn reached logic behind the
+       synchronizers, and hresetn reached ahb_hreadyout 257.7 ps late.
+     - serious
+     - The bypass is built from fixed cells of the kit, an inverter and an AO22.
+     - functional-mode timing of the placed and routed design (paths from the reset
+       ports), four-state reset simulation
+   * - LF-3
+     - The guard of SR-3 counted only link elements, so a list that linked back through a
+       zero-length data element, or an endless run of zero-length data elements, never
+       ended its command.
+     - serious
+     - The guard counts every element that carries no bytes, links and zero-length data
+       elements alike, and the sixteenth ends the command with LIST_ERR. A data element
+       with a nonzero length clears the count.
+     - link_guard, cases empty runs, guard restart and empty loops, errors, case failed
+       (a list in unwritten memory)

@@ -50,10 +50,12 @@ overlap as follows.
   interfaces or any channel controller is reset, and must not be released before them.
 - hresetn must overlap the reset of the AHB-Lite master in the same way.
 
-From the assertion of core_rst_n every ready and valid output of the core is low. While
-hresetn is low the AHB-Lite slave drives ahb_hreadyout high and ignores every transfer. A
-reset of one domain alone leaves the other domain running, as stated in the interface
-specification.
+From the assertion of core_rst_n every ready and valid output of the core is low. From
+the assertion of hresetn the AHB-Lite slave drives ahb_hreadyout high, also in the middle
+of a stalled data phase, and ignores every transfer while hresetn is low. After a core
+reset cmd_ready stays low until the core holds the configuration again, within the bound
+derived in the interface specification. A reset of one domain alone leaves the other
+domain running.
 
 Port budgets
 ------------
@@ -145,8 +147,9 @@ Test
      - 16 chains, chains 0 to 14 on clk_core and balanced, chain 15 on hclk
 
 In shift mode scan_clk runs at 100 MHz. The reset synchronizers are not scanned, and in
-test mode each reset reaches its domain directly from its port. The functional mode has
-test_mode and scan_en at 0.
+test mode each reset reaches its domain directly from its port. The bypass is built from
+fixed cells, so that case analysis on test_mode removes every path through it in
+functional mode. The functional mode has test_mode and scan_en at 0.
 
 Strip change
 ------------

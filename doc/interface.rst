@@ -92,7 +92,7 @@ Ports
    * - m_axi_rid
      - in
      - 4
-     - not checked
+     - a beat with an ID other than 0 is dropped and counted
    * - m_axi_rdata
      - in
      - 256
@@ -104,7 +104,8 @@ Ports
    * - m_axi_rlast
      - in
      - 1
-     - last beat of a burst
+     - last beat of a burst, high on any other beat or low on the last is a list read
+       error
    * - m_axi_rvalid, m_axi_rready
      - in, out
      - 1
@@ -304,8 +305,8 @@ Status bits
        on that channel (only the difference is counted)
    * - 2
      - LIST_ERR
-     - a list read returned RRESP other than OKAY, an element had type 3, or 16 link
-       elements in a row were read without a data element between them
+     - a list read returned RRESP other than OKAY or RLAST on the wrong beat, an element
+       had type 3, or 16 elements in a row carried no bytes
    * - 3
      - ADDR_ERR
      - a data element's first or last byte lies at or above 2^44 (16 TB)
@@ -394,8 +395,10 @@ order, with R the bytes still allowed.
    bytes 0.
 6. A list read error or an element of type 3 ends the command at that point with
    LIST_ERR. Pieces already issued stand.
-7. Sixteen link elements in a row without a data element between them end the command with
-   LIST_ERR.
+7. Sixteen elements in a row that carry no bytes, link elements and data elements of
+   length 0 alike, end the command with LIST_ERR at the sixteenth. A data element with
+   L > 0 starts the count again. A last element of length 0 is not counted, and ends the
+   command with LEN_ERR because R > 0.
 8. A data element with L > 0 and A + L - 1 >= 2^44 (computed in at least 65 bits) is not
    issued, and the command ends with ADDR_ERR.
 
@@ -407,11 +410,18 @@ AXI4 read master
 ----------------
 
 The block reads each list in bursts of 1 to 4 beats (2 to 8 elements) that never cross a
-4 KB boundary, with m_axi_arid 0, so responses return in order. At most 4 bursts are
-outstanding. Room for a burst is reserved in the 32-element buffer before its AR is sent,
-so m_axi_rready is high whenever the core is out of reset. An R beat that arrives with no
-outstanding read is dropped and counted in STRAY_RBEATS. The block never reads a list
-again after its command has ended.
+4 KB boundary, always with m_axi_arid 0, so responses return in order. At most 4 bursts
+are outstanding. Room for a burst is reserved in the 32-element buffer before its AR is
+sent, so m_axi_rready is high whenever the core is out of reset. The next command's list
+can be read while the current one is still being read. A list is read ahead of the
+elements seen so far, so up to three bursts past a link, a last element or the end of the
+command can be outstanding, and their beats are taken and dropped. The block never reads
+a list again after its command has ended.
+
+An R beat with m_axi_rid other than 0, or one that arrives when no burst has completed its
+AR handshake, is dropped and counted in STRAY_RBEATS. m_axi_rlast must be high on the last
+beat of each burst by ARLEN and low on the others. A beat that breaks this rule, or has
+m_axi_rresp other than OKAY, is a list read error for the command whose list it carries.
 
 Subrequest ports
 ----------------
@@ -425,15 +435,23 @@ subrequest has been taken.
 Completion ports and tally rules
 --------------------------------
 
-A completion is taken when ch<c>_cpl_valid and ch<c>_cpl_ready are both high. Ready falls
-when the port's two-entry buffer is full, and comes from a flop.
+A completion is taken when ch<c>_cpl_valid and ch<c>_cpl_ready are both high. Ready comes
+from a flop and is low in a cycle in which the port's two buffer entries and its port
+register all hold completions, so up to three completions wait at a port. A completion
+dropped at the check (below) still counts as held in the cycle after it.
 
 For each slot and channel the block counts issued and completed bytes. A channel is open
 for a slot while issued exceeds completed. A completion of n bytes (length minus one plus
 one) for an allocated slot adds min(n, issued - completed) to completed. If n exceeds that
-room the slot gets OVER. If its error bit is 1 the slot gets CPL_ERR. A completion whose
-slot is not allocated when it is checked, in the cycle after it is taken, is dropped and
-counted in STRAY_CPL, and changes nothing else.
+room the slot gets OVER. If its error bit is 1 the slot gets CPL_ERR.
+
+A completion is checked in the cycle after it is taken. If its slot is not allocated then,
+or is allocated in that same cycle, the completion is dropped, counted in STRAY_CPL, and
+changes nothing else. A slot is allocated in the second cycle after its command's
+handshake on the command port. A completion taken in or after the allocation cycle of its
+slot counts toward the new command. An older one that is still waiting in the block at
+the allocation is cancelled without being counted in STRAY_CPL, so it never reaches the
+new command. STRAY_CPL counts only completions dropped at the check.
 
 A slot is done when its command has ended, every piece of it has been counted as issued,
 and no channel is open for it. The block does not check that a completion belongs to a
@@ -445,9 +463,9 @@ Retire order
 
 Each command retires exactly once, with one retire word. Retire words of one requester
 leave in the order in which that requester's commands were accepted. The order between
-requesters is free. Without contention a command's retire word is in the retire output register at most 9 cycles after
-its last completion was in the completion port register. Back-pressure on ret_ready never
-loses or reorders a word.
+requesters is free. Without contention a command's retire word is in the retire output
+register at most 9 cycles after its last completion was in the completion port register.
+Back-pressure on ret_ready never loses or reorders a word.
 
 Registers
 ---------
@@ -527,6 +545,9 @@ Where requests meet
      - one is granted, round-robin among the lanes, and the others wait. Per channel,
        pieces of one element keep their address order, and the order between elements and
        commands is free.
+   * - two lanes request one channel in consecutive cycles
+     - the grants alternate between them, so the channel port shows alternating pieces of
+       the two elements
    * - an issue and a completion reach one tally bank in one cycle, for the same slot
      - both are applied in one update
    * - an issue and a completion reach one tally bank in one cycle, for different slots
@@ -542,18 +563,26 @@ Where requests meet
        completed, with no error bit. The real completion that follows is dropped as stray
        if the slot is free, or charged to the slot's next command as OVER. Peers must not
        send such completions
+   * - a duplicate completion, or one for bytes never issued, taken as its slot's command
+       retires
+     - charged to that command if its slot is still allocated when the completion is
+       checked, and otherwise handled as any completion for a free or newly allocated
+       slot. Whether the retiring command's retire word carries OVER is free. An OVER that
+       misses the retire word never reaches the slot's next command
    * - a completion that arrives as its slot is freed and allocated again
-     - charged to the command that holds the slot when the completion is checked, in the
-       cycle after it is taken, or dropped if the slot is free then
-   * - an R beat with no outstanding read
+     - one taken before the allocation cycle is charged to the previous command, dropped
+       and counted in STRAY_CPL, or cancelled, and never reaches the new command. One
+       taken in or after the allocation cycle is charged to the new command
+   * - an R beat with no outstanding read, or with m_axi_rid other than 0
      - dropped and counted in STRAY_RBEATS
    * - a command accepted for a requester in the cycle its only command retires
      - the new command becomes the requester's head and retires normally
    * - a retire of a requester's tail while the link to its next command is being written
      - the retire takes the successor from the pending link, and the link write is dropped
    * - an intake write, a link update and a retire read on the context table in one cycle
-     - retire read first, then the link update, then the intake write. A command's own
-       retire never overtakes its intake write
+     - a link write that completes a link read goes first, then the retire read, then a
+       link read, then the intake write. A command's own retire never overtakes its intake
+       write
    * - several requesters with a done head in one cycle
      - one retire is picked each cycle, round-robin, and the order between requesters is
        free
@@ -582,7 +611,7 @@ clock with the clock running.
      - During hresetn alone
    * - command
      - cmd_ready low from the assertion. It rises once the core holds a complete
-       configuration again and a slot is free.
+       configuration again, within the bound below.
      - unaffected. Commands accepted before the re-sent configuration arrives use the
        values the core held.
    * - AXI4 read
@@ -602,8 +631,50 @@ clock with the clock running.
    * - AHB-Lite
      - unaffected. The counters read as 0 after the next snapshot, and CFG_STATUS reads 0
        until the configuration is held again.
-     - ahb_hreadyout high and every transfer ignored while hresetn is low. GRANULE and
-       FOLD return to their reset values, which are then sent to the core.
+     - ahb_hreadyout high from the assertion, also in a stalled data phase, and every
+       transfer ignored while hresetn is low. GRANULE and FOLD return to their reset
+       values, which are then sent to the core.
+
+After a core reset, cmd_ready rises once the core holds the configuration again. The
+steps below run one after the other from the release of core_rst_n, with both clocks
+running and hresetn high, and each count is in edges of the clock named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - clk_core
+     - hclk
+   * - core reset synchronizer releases
+     - 3
+     -
+   * - the hclk side sees the core out of reset (two-flop synchronizer)
+     -
+     - 2
+   * - the hclk side raises the request with the whole configuration
+     -
+     - 1
+   * - the core sees the request (two-flop synchronizer)
+     - 2
+     -
+   * - the core captures the configuration
+     - 1
+     -
+   * - the intake raises cmd_ready
+     - 1
+     -
+
+cmd_ready is therefore high within 7 clk_core and 3 hclk cycles of the release of
+core_rst_n, 14.2 ns at the nominal clocks. In clk_core edges, the first edge after the
+request comes at most ceil(3 x 2.5 / 0.952) = 8 edges after the synchronizer releases, so
+cmd_ready is high from edge 3 + 8 + 3 = 14 after the release. When hresetn is released
+last, the register block leaves its reset at the third hclk edge after the release and
+raises the request at the fourth, and cmd_ready follows at the fourth clk_core edge after
+that, within 4 hclk and 4 clk_core cycles (13.8 ns). Both bounds are counted from the
+later of the two releases. A synchronizer whose input changes close to a sampling edge can
+take one more edge of its clock. In silicon this adds up to 2 clk_core cycles and 1 hclk
+cycle, 18.6 ns in all.
 
 The AHB address-phase register is reset by hresetn itself. An address phase sampled at an
 hclk edge at which hresetn is low is ignored. The first address phase that can be taken is
