@@ -14,3 +14,6 @@ LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # simulation and equivalence
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
+
+# options of the place-and-route tool that OpenROAD lacks, read by the layout scripts
+export LAYOUT_OPTIONS := tools/layout_options.tcl
