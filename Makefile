@@ -16,6 +16,7 @@ SCAN_STITCH ?= flow/scan_stitch.tcl
 include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
+include ci.mk
 
 # kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -51,12 +52,14 @@ RTL_SOURCES = $(foreach file,$(shell test -f $(RTL_LIST) && sed -e 's://.*$$::' 
 export TOP THREADS BUILD PLATFORM LEF_FILES VT_FLAVOURS
 export SLOW_LIBERTY := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 export FAST_LIBERTY := $(FAST_CELL_LIBS) $(MACRO_LIBS)
+export TYPICAL_LIBERTY := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 export LAYOUT_DONT_USE FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH
 export SDC_DIR := /opt/signoff
 
-.PHONY: all synth floorplan macros pins pdn taps place images check_floorplan check_floorplan_bad ci clean FORCE
+.PHONY: all synth floorplan macros pins pdn taps place cts route eco finish images route_reports final_reports \
+  check_floorplan check_floorplan_bad check_route check_route_bad check_clocks_bad ci clean FORCE
 
-all: place
+all: finish
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -65,6 +68,13 @@ pins: $(BUILD)/4_pins.def
 pdn: $(BUILD)/5_pdn.odb
 taps: $(BUILD)/6_taps.odb
 place: $(BUILD)/7_place.odb
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
+finish: $(BUILD)/final.gds $(BUILD)/images/final.png
+
+# wall time of each stage, added to one list
+TIMED = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(@F) %e s"
 
 # content stamps: a stage runs again only when the hash of its inputs and settings changes
 $(BUILD)/%.hash: FORCE
@@ -82,7 +92,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.hash
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(BUILD)/synth_stages \
 	SYNTH_STAT=$(BUILD)/synth_cells.txt SYNTH_ESTIMATE=$(BUILD)/synth_estimate.txt \
 	SYNTH_PATHS=$(BUILD)/synth_paths.txt SYNTH_REGISTERS=$(BUILD)/synth_registers.tsv \
-	SYNTH_NETLIST=$@ $(SYNTHESIS) 2>&1 | tee $(LOGS)/1_synth.log
+	SYNTH_NETLIST=$@ $(TIMED) $(SYNTHESIS) 2>&1 | tee $(LOGS)/1_synth.log
 	python3 flow/cell_stats.py --netlist $@ --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) \
 	  --output $(BUILD)/synth_stats.txt | tee -a $(LOGS)/1_synth.log
 
@@ -90,40 +100,138 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.hash
 floorplan_INPUTS = flow/settings.tcl flow/floorplan.tcl flow/floorplan.toml $(BUILD)/1_synth.v $(FUNC_SDC)
 $(BUILD)/floorplan.hash: $(floorplan_INPUTS)
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.hash
-	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	$(TIMED) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 # macro grid and context table
 macros_INPUTS = flow/macros.py flow/outline.py flow/floorplan.toml $(BUILD)/2_floorplan.def
 $(BUILD)/macros.hash: $(BUILD)/2_floorplan.odb
 $(BUILD)/3_macros.def: $(BUILD)/macros.hash
-	$(LAYOUT_PYTHON) flow/macros.py 2>&1 | tee $(LOGS)/3_macros.log
+	$(TIMED) $(LAYOUT_PYTHON) flow/macros.py 2>&1 | tee $(LOGS)/3_macros.log
 
 # pins by edge
 pins_INPUTS = flow/pins.py flow/outline.py flow/floorplan.toml $(BUILD)/3_macros.def
 $(BUILD)/pins.hash: $(BUILD)/3_macros.def
 $(BUILD)/4_pins.def: $(BUILD)/pins.hash
-	$(LAYOUT_PYTHON) flow/pins.py 2>&1 | tee $(LOGS)/4_pins.log
+	$(TIMED) $(LAYOUT_PYTHON) flow/pins.py 2>&1 | tee $(LOGS)/4_pins.log
 
 # power grid
 pdn_INPUTS = flow/settings.tcl flow/pdn.tcl $(BUILD)/4_pins.def
 $(BUILD)/pdn.hash: $(BUILD)/4_pins.def
 $(BUILD)/5_pdn.odb: $(BUILD)/pdn.hash
-	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/5_pdn.log
+	$(TIMED) $(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/5_pdn.log
 
 # taps
 taps_INPUTS = flow/settings.tcl flow/taps.tcl $(BUILD)/5_pdn.odb
 $(BUILD)/taps.hash: $(BUILD)/5_pdn.odb
 $(BUILD)/6_taps.odb: $(BUILD)/taps.hash
-	$(LAYOUT) flow/taps.tcl 2>&1 | tee $(LOGS)/6_taps.log
+	$(TIMED) $(LAYOUT) flow/taps.tcl 2>&1 | tee $(LOGS)/6_taps.log
 
 # scan swap, placement, scan stitch, repair
 place_INPUTS = flow/settings.tcl flow/place.tcl $(SCAN_SWAP) $(SCAN_STITCH) $(FUNC_SDC) $(BUILD)/6_taps.odb
 $(BUILD)/place.hash: $(BUILD)/6_taps.odb
 $(BUILD)/7_place.odb: $(BUILD)/place.hash
-	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/7_place.log
+	$(TIMED) $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/7_place.log
 
-# pictures: the floorplan with its power grid, and the placed cells
-images: $(BUILD)/images/floorplan.png $(BUILD)/images/place.png
+# clock trees and repair at both corners
+export CTS_MAX_SKEW := 40
+export CTS_MAX_SLEW := 60
+export HOLD_MARGIN := 5
+cts_INPUTS = flow/settings.tcl flow/cts.tcl flow/cts_shift.tcl $(LAYOUT_OPTIONS) $(FUNC_SDC) $(SHIFT_SDC) \
+  $(BUILD)/7_place.odb
+cts_SETTINGS = $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(HOLD_MARGIN)
+$(BUILD)/cts.hash: $(BUILD)/7_place.odb
+$(BUILD)/8_cts.odb: $(BUILD)/cts.hash
+	CORNERS="slow fast" $(TIMED) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log
+	CORNERS="slow fast" $(TIMED) $(LAYOUT) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/8_cts_shift.log
+
+# global and detailed routing; the global router derates M2 to M5 by a quarter and M6 and M7 by a
+# tenth for the detours of detailed routing, which starts only within ROUTE_SLACK_FLOOR ps of setup
+# closure
+export ROUTE_ADJUSTMENT := 0.25
+export ROUTE_UPPER_ADJUSTMENT := 0.1
+export ROUTE_SLACK_FLOOR := 20
+# setup repair on the global routes keeps this much in hand for detailed routing, which lost up to
+# 10 ps against the estimate on the extracted wires
+export ROUTE_SETUP_MARGIN := 10
+route_INPUTS = flow/settings.tcl flow/route.tcl $(LAYOUT_OPTIONS) $(FUNC_SDC) $(BUILD)/8_cts.odb
+route_SETTINGS = $(ROUTE_ADJUSTMENT) $(ROUTE_UPPER_ADJUSTMENT) $(ROUTE_SLACK_FLOOR) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN)
+$(BUILD)/route.hash: $(BUILD)/8_cts.odb
+$(BUILD)/9_route.odb: $(BUILD)/route.hash
+	CORNERS="slow fast" $(TIMED) $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/9_route.log
+
+# last repairs on the extracted routes, as a script on the routed database
+eco_INPUTS = flow/settings.tcl flow/eco.tcl $(LAYOUT_OPTIONS) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/9_route.odb
+eco_SETTINGS = $(HOLD_MARGIN)
+$(BUILD)/eco.hash: $(BUILD)/9_route.odb
+$(BUILD)/10_eco.odb: $(BUILD)/eco.hash
+	CORNERS="slow fast" ECO_MODE=func ECO_FROM=9_route ECO_TO=10_eco \
+	$(TIMED) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco_func.log
+	CORNERS="slow fast" ECO_MODE=shift ECO_FROM=10_eco ECO_TO=10_eco \
+	$(TIMED) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco_shift.log
+
+# fill, the final database and DEF that sign-off reads, netlist and parasitics
+finish_INPUTS = flow/settings.tcl flow/finish.tcl $(BUILD)/10_eco.odb
+$(BUILD)/finish.hash: $(BUILD)/10_eco.odb
+$(BUILD)/final.odb: $(BUILD)/finish.hash
+	$(TIMED) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/11_finish.log
+
+# GDS: the routed DEF through the kit's layer map, with the cells' own layouts; the SRAM macros have
+# none and stay black boxes
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
+	$(TIMED) python3 flow/stream.py --def $(BUILD)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty 'fake*' --top $(TOP) --output $@ 2>&1 | tee $(LOGS)/12_stream.log
+
+# timing of a routed layout ($(1)) in both modes at the slow and fast corners, into folder $(2)
+define timing_reports
+	@mkdir -p $(2)
+	rm -f $(2)/timing.txt
+	for mode in func shift; do for corner in slow fast; do \
+	  sdc=$(FUNC_SDC); if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); fi; \
+	  TIMING_DB=$(BUILD)/$(1).odb TIMING_SPEF=$(BUILD)/$(1).spef TIMING_MODE=$$mode TIMING_SDC=$$sdc \
+	  TIMING_REPORTS=$(2) CORNERS=$$corner $(LAYOUT) flow/timing_report.tcl > $(2)/timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(2)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner" $$(cat $(2)/timing_$${mode}_$${corner}_summary.txt) >> $(2)/timing.new; \
+	done; done
+	mv $(2)/timing.new $(2)/timing.txt
+	cat $(2)/timing.txt
+endef
+
+# clock insertion, skew and slew of a routed layout ($(1)) in both modes at every corner, into folder $(2)
+define clock_reports
+	@mkdir -p $(2)
+	rm -f $(2)/clocks.txt
+	for mode in func shift; do for corner in slow typical fast; do \
+	  sdc=$(FUNC_SDC); if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); fi; \
+	  CLOCK_DB=$(BUILD)/$(1).odb CLOCK_SPEF=$(BUILD)/$(1).spef CLOCK_MODE=$$mode CLOCK_SDC=$$sdc \
+	  CLOCK_REPORT=$(2)/clocks_$${mode}_$$corner.txt CORNERS=$$corner \
+	  $(LAYOUT) scripts/clock_report.tcl > $(2)/clocks_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(2)/clocks_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(2)/clocks_$${mode}_$$corner.txt >> $(2)/clocks.new; \
+	done; done
+	mv $(2)/clocks.new $(2)/clocks.txt
+	cat $(2)/clocks.txt
+endef
+
+ROUTE_REPORTS := $(BUILD)/reports/route
+FINAL_REPORTS := $(BUILD)/reports/final
+route_reports: $(ROUTE_REPORTS)/timing.txt $(ROUTE_REPORTS)/clocks.txt
+final_reports: $(FINAL_REPORTS)/timing.txt $(FINAL_REPORTS)/clocks.txt
+
+$(ROUTE_REPORTS)/timing.txt: $(BUILD)/9_route.odb flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call timing_reports,9_route,$(@D))
+
+$(ROUTE_REPORTS)/clocks.txt: $(BUILD)/9_route.odb scripts/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call clock_reports,9_route,$(@D))
+
+$(FINAL_REPORTS)/timing.txt: $(BUILD)/final.odb flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call timing_reports,final,$(@D))
+
+$(FINAL_REPORTS)/clocks.txt: $(BUILD)/final.odb scripts/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call clock_reports,final,$(@D))
+
+# pictures: the floorplan with its power grid, the placed cells and the routed layout
+images: $(BUILD)/images/floorplan.png $(BUILD)/images/place.png $(BUILD)/images/final.png
 
 $(BUILD)/images/floorplan.png: $(BUILD)/6_taps.odb flow/image.tcl
 	@mkdir -p $(@D)
@@ -134,6 +242,11 @@ $(BUILD)/images/place.png: $(BUILD)/7_place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(BUILD)/7_place.def IMAGE_PNG=$@ IMAGE_POWER=0 IMAGE_RESOLUTION=0.15 \
 	$(LAYOUT_VIEWER) flow/image.tcl > $(LOGS)/image_place.log 2>&1
+
+$(BUILD)/images/final.png: $(BUILD)/final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$@ IMAGE_POWER=0 IMAGE_RESOLUTION=0.3 \
+	$(LAYOUT_VIEWER) flow/image.tcl > $(LOGS)/image_final.log 2>&1
 
 # floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/7_place.odb
@@ -149,7 +262,32 @@ check_floorplan_bad:
 	cat $(BUILD)/check_floorplan_bad.txt
 	grep -q "west pin cmd_valid .* top tenth" $(BUILD)/check_floorplan_bad.txt
 
-ci: place check_floorplan check_floorplan_bad
+# the routed design: no overflow, router marker or unrouted net, and no negative slack that is not pending
+check_route: $(ROUTE_REPORTS)/timing.txt
+	python3 scripts/check_route.py --summary $(BUILD)/reports/9_route_summary.txt --timing $(ROUTE_REPORTS) \
+	  --modes func shift --corners slow fast --pending signoff/pending --name $(TOP) | tee $(BUILD)/check_route.txt
+
+# the route check must reject router markers, an unrouted net, an overflow and an unlisted setup miss
+check_route_bad:
+	@mkdir -p $(BUILD)
+	if python3 scripts/check_route.py --summary tests/cases/route_bad/summary.txt --timing tests/cases/route_bad \
+	  --modes func --corners slow --pending tests/cases/route_bad/pending --name $(TOP) > $(BUILD)/check_route_bad.txt; then \
+	  cat $(BUILD)/check_route_bad.txt; echo "error: the route check passed a bad route"; exit 1; fi
+	cat $(BUILD)/check_route_bad.txt
+	test $$(grep -c "^FAIL" $(BUILD)/check_route_bad.txt) -eq 4
+
+# the clock report must reject a clock pin over a clock path slew limit
+check_clocks_bad: $(BUILD)/9_route.odb
+	@mkdir -p $(BUILD)/reports/bad
+	if CLOCK_DB=$(BUILD)/9_route.odb CLOCK_SPEF=$(BUILD)/9_route.spef CLOCK_MODE=func CORNERS=typical \
+	  CLOCK_SDC="$(FUNC_SDC) tests/cases/clock_slew_limit.sdc" CLOCK_REPORT=$(BUILD)/reports/bad/clocks.txt \
+	  $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/reports/bad/clocks.log 2>&1; then \
+	  cat $(BUILD)/reports/bad/clocks.txt; echo "error: the clock report passed a 5 ps clock slew limit"; exit 1; fi
+	grep -m 3 "^FAIL clk_core" $(BUILD)/reports/bad/clocks.txt
+	grep -q "^FAIL clk_core func typical: slew" $(BUILD)/reports/bad/clocks.txt
+
+ci: check_floorplan check_floorplan_bad check_route check_route_bad $(ROUTE_REPORTS)/clocks.txt check_clocks_bad
 
 clean:
 	rm -rf $(BUILD)
+include tools/equivalence.mk

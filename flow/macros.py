@@ -106,8 +106,12 @@ east_strip = to_dbu(settings["east_strip"])
 print(f"macros: core {core_width:.3f} x {core_height:.3f} um, band of {rows} rows and {columns} columns")
 
 # pair p counts from the west; its left macro faces west, the right one is mirrored to face east.
-# The right macro starts on the next site, since the macro width is no whole number of sites.
-pair_width = macro_width + -(-macro_width // site_width) * site_width
+# The right macro starts on the first site past the M1 to M3 spacing from the left one, whose
+# obstructions cover the whole macro on those layers; on the next site the gap was 10 nm, which the
+# router reports as a spacing marker along every pair.
+layers = tech.getDB().getTech()
+obstruction_spacing = max(layers.findLayer(name).getSpacing() for name in ("M1", "M2", "M3"))
+pair_width = macro_width + -(-(macro_width + obstruction_spacing) // site_width) * site_width
 pair_left = []
 right_edge = core.xMax() - east_strip
 for _ in range(pairs):
@@ -117,12 +121,15 @@ for _ in range(pairs):
     pair_left.insert(0, left)
     right_edge = left - channel
 
-# row r holds channels 2r and 2r+1; each channel's two tally banks face one logic channel
+# Row r holds channels 2r and 2r+1. Every queue faces a logic channel or the east strip, where its
+# output stage and port lie, and the first column, which faces the centre, takes a tally bank, whose
+# pins all meet its own pipeline. A queue there had to turn its read data east at its own pins, which
+# crowded the via stacks over the macro edge.
 if four_rows:
     order = []
     for r in range(rows):
         first, second = 2 * r, 2 * r + 1
-        order.append([(first, "queue"), (first, "even"), (first, "odd"),
+        order.append([(first, "even"), (first, "queue"), (first, "odd"),
                       (second, "even"), (second, "odd"), (second, "queue")])
 else:
     slots = [(c, role) for c in range(8) for role in ("queue", "even", "odd")]

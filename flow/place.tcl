@@ -14,16 +14,20 @@ read_sdc $::env(FUNC_SDC)
 source $::env(SCAN_SWAP)
 global_connect
 
-# global placement
-global_placement -timing_driven -density 0.68
+# global placement, spread to about the routed utilization, since at 0.68 the open-channel array
+# packed tight enough to leave gcell edges over capacity
+global_placement -timing_driven -routability_driven -density 0.62
 
 # scan chains by location
 source $::env(SCAN_STITCH)
 
+# a buffer at every port, which sign-off asks for
+buffer_ports
+
 # legal placement and repair at the slow corner
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable $::env(FUNC_SDC)
 repair_timing -setup
 detailed_placement
 check_placement

@@ -386,8 +386,8 @@ def check_macros(plan, args):
             left, right = members[2 * pair], members[2 * pair + 1]
             if left[2]["orient"] != "N" or right[2]["orient"] != "FN":
                 problems.append(f"pair {pair} of row {r} is not back to back")
-            if not 0 <= right[3][0] - left[3][2] < plan.site_width:
-                problems.append(f"pair {pair} of row {r} is not back to back within one site")
+            if not 0 <= right[3][0] - left[3][2] < 2 * plan.site_width:
+                problems.append(f"pair {pair} of row {r} is not back to back within two sites")
             if pair > 0:
                 gap = left[3][0] - members[2 * pair - 1][3][2]
                 if gap < settings["band_channel"] - 1e-6:
