@@ -15,14 +15,15 @@ EQUIVALENCE_REMOVED_PORTS := scan_out
 EQUIVALENCE_BAD_NET := ret_valid
 EQUIVALENCE_BAD_INVERTER := INVx1_ASAP7_75t_R
 
-# cells without logic, left out of netlists written from a layout
+# cells without logic, left out of netlists written from a layout and dropped from the final netlist
 EQUIVALENCE_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 
 EQUIVALENCE_LIBERTY = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 EQUIVALENCE_JOB = python3 tools/equivalence_job.py --reference $(EQUIVALENCE_BUILD)/reference.v \
   --netlist $(EQUIVALENCE_NETLIST) --top $(TOP) --liberty $(EQUIVALENCE_LIBERTY) \
   --clock $(EQUIVALENCE_CLOCKS) --constant $(EQUIVALENCE_CONSTANTS) \
-  --remove-port $(EQUIVALENCE_REMOVED_PORTS) --hints $(EQUIVALENCE_HINTS) \
+  --remove-port $(EQUIVALENCE_REMOVED_PORTS) --remove-cell $(EQUIVALENCE_PHYSICAL_CELLS) \
+  --hints $(EQUIVALENCE_HINTS) \
   --budget $(EQUIVALENCE_BUDGET_S) --threads $(EQUIVALENCE_THREADS)
 
 .PHONY: equivalence equivalence-bad

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -41,6 +42,25 @@ def remove_ports(text, top, ports):
     return text
 
 
+def remove_cells(text, patterns):
+    # only instances without a single connection go, so that no logic can be lost
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\);\s*\n", re.M | re.S)
+    kept = []
+    last = 0
+    removed = 0
+    for match in instance.finditer(text):
+        if not any(fnmatch.fnmatchcase(match.group(1), pattern) for pattern in patterns):
+            continue
+        if match.group(3).strip():
+            fail(f"cell {match.group(2)} of type {match.group(1)} has connections and is not removed")
+        kept.append(text[last:match.start()])
+        last = match.end()
+        removed += 1
+    kept.append(text[last:])
+    print(f"equivalence job: removed {removed} cells without connections")
+    return "".join(kept)
+
+
 def invert_driver(text, top, net, inverter):
     pins = "|".join(OUTPUT_PINS)
     pattern = re.compile(r"\.(" + pins + r")\(\s*" + re.escape(net) + r"\s*\)")
@@ -78,6 +98,7 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--constant", nargs="*", default=[])
     parser.add_argument("--remove-port", nargs="*", default=[])
+    parser.add_argument("--remove-cell", nargs="*", default=[])
     parser.add_argument("--hints", nargs="*", default=[])
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -97,6 +118,8 @@ def main():
 
     with open(args.netlist) as stream:
         text = stream.read()
+    if args.remove_cell:
+        text = remove_cells(text, args.remove_cell)
     if args.remove_port:
         text = remove_ports(text, args.top, args.remove_port)
     if args.invert_driver:

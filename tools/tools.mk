@@ -17,3 +17,6 @@ EQUIVALENCE = eqcheck
 
 # options of the place-and-route tool that OpenROAD lacks, read by the layout scripts
 export LAYOUT_OPTIONS := tools/layout_options.tcl
+
+# four-state reset check of the RTL, from an unknown start
+FOUR_STATE_SIM = poppy sim -f {files} --top {top} --seed 1
