@@ -7,6 +7,9 @@ THREADS := 8
 BUILD := build/flow
 LOGS := $(BUILD)/logs
 
+# the netlist that the equivalence check compares with the RTL
+FINAL_NETLIST := $(BUILD)/final.v
+
 RTL_LIST ?= rtl/files.f
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -56,8 +59,8 @@ export TYPICAL_LIBERTY := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 export LAYOUT_DONT_USE FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH
 export SDC_DIR := /opt/signoff
 
-.PHONY: all synth floorplan macros pins pdn taps place cts route eco finish images route_reports final_reports \
-  check_floorplan check_floorplan_bad check_route check_route_bad check_clocks_bad ci clean FORCE
+.PHONY: all synth floorplan macros pins pdn taps place cts route eco finish images layout_picture route_reports final_reports \
+  check_floorplan check_floorplan_routed check_floorplan_bad check_route check_route_bad check_clocks_bad ci clean FORCE
 
 all: finish
 
@@ -174,6 +177,7 @@ finish_INPUTS = flow/settings.tcl flow/finish.tcl $(BUILD)/10_eco.odb
 $(BUILD)/finish.hash: $(BUILD)/10_eco.odb
 $(BUILD)/final.odb: $(BUILD)/finish.hash
 	$(TIMED) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/11_finish.log
+$(BUILD)/final.v: $(BUILD)/final.odb ;
 
 # GDS: the routed DEF through the kit's layer map, with the cells' own layouts; the SRAM macros have
 # none and stay black boxes
@@ -248,10 +252,25 @@ $(BUILD)/images/final.png: $(BUILD)/final.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$@ IMAGE_POWER=0 IMAGE_RESOLUTION=0.3 \
 	$(LAYOUT_VIEWER) flow/image.tcl > $(LOGS)/image_final.log 2>&1
 
+# picture of the cells and macros for the README, without wires
+layout_picture: runs/layout.png
+
+# cells vanish below about 0.1 um a pixel, so the picture is drawn at that and then scaled down
+runs/layout.png: $(BUILD)/final.odb flow/image.tcl
+	@mkdir -p $(BUILD)/images
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/images/cells.png IMAGE_POWER=0 IMAGE_ROUTING=0 \
+	IMAGE_RESOLUTION=0.1 $(LAYOUT_VIEWER) flow/image.tcl > $(LOGS)/image_cells.log 2>&1
+	convert $(BUILD)/images/cells.png -resize 800x -colors 128 -strip $@
+
 # floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/7_place.def --settings flow/floorplan.toml \
 	  --lef $(LEF_FILES) | tee $(BUILD)/check_floorplan.txt
+
+# utilization of the routed layout, within a point of the target
+check_floorplan_routed: $(BUILD)/final.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/floorplan.toml \
+	  --lef $(LEF_FILES) --stage routed | tee $(BUILD)/check_floorplan_routed.txt
 
 # the check must reject a west pin in the top tenth of its edge
 check_floorplan_bad:

@@ -6,6 +6,14 @@ read_def $::env(IMAGE_DEF)
 # cells, macros, pins and blockages, without the power grid unless asked
 set options {}
 if {![info exists ::env(IMAGE_POWER)] || $::env(IMAGE_POWER) == 0} {
-  set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+
+# placed cells and macros alone, without wires or fill
+if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING) == 0} {
+  foreach type {Signal Clock Reset Scan Analog} {
+    lappend options -display_option [list Nets/$type false]
+  }
+  lappend options -display_option [list "Instances/Physical/Fill cell" false]
 }
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_PNG)

@@ -6,3 +6,4 @@ route_v4_blockage,route,-0.0048,-0.0306,0.0082,12,36,not kept,V4 blockage around
 route_pair_gap,route,0.0028,0.000,0.0036,7,0,24227,pair gap 64 nm; edges over capacity over the even queues; shift hold repaired from this run on
 route_macro_order,route,0.0218,0.000,-0.0056,1,0,24315,tally bank in the column facing the centre; 1.7% of the die above 100% of routing capacity
 route_final,eco,0.0286,0.000,0.0078,0,0,24342,routability-driven placement at density 0.62; SDC read after parasitics; port buffers; scan_en repaired for slew; ECO had nothing to repair; 16196 um2 of cells with taps at 58.7% of 27616 um2 free
+ir_and_outline,finish,0.0279,0.000,0.0018,0,0,24375,macro M7 straps at 2.7 um and macro M5 at 1.5 um; M8 and M9 at 2.0 um on a 10.8 um pitch; growth 1.19 from the routed area; 16229 um2 of cells with taps at 61.7% of 26301 um2 free; IR drop VDD 1.64% and VSS 1.42% against 3.66% and 3.92%
