@@ -14,3 +14,15 @@ ci-function:
 ci-early: $(BUILD)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/7_place.def \
 	  --out build/ci/early
+
+.PHONY: scan_shift xprop_reset
+
+# a pattern through every scan chain of the final netlist
+scan_shift: $(BUILD)/final.v
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --chain-table $(BUILD)/scan_chains.tsv \
+	  --out build/scan_shift
+
+# no control output unknown after reset, from an unknown start, on the RTL
+xprop_reset:
+	python3 scripts/xprop_reset.py --files $(RTL_LIST) --out build/xprop_reset \
+	  --simulator "$(FOUR_STATE_SIM)"
