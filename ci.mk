@@ -26,3 +26,10 @@ scan_shift: $(BUILD)/final.v
 xprop_reset:
 	python3 scripts/xprop_reset.py --files $(RTL_LIST) --out build/xprop_reset \
 	  --simulator "$(FOUR_STATE_SIM)"
+
+.PHONY: signoff
+
+# the whole sign-off from the sources: layout to GDS, the project's own checks, then the command
+# a whole run at this size fits the machine's memory with four cores, not with eight
+signoff: $(BUILD)/final.gds check_floorplan_routed xprop_reset scan_shift equivalence
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs
