@@ -18,32 +18,37 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. The base revision is routed, streamed to GDS and has been
-through one whole sign-off run. The strip revision, the hand-off views (LEF, Liberty) and
-the RTL freeze are not done yet.
+The base revision is routed, streamed to GDS and has been through a whole sign-off run on its
+sized outline, in which every check passed on its items. That run still ended in SIGNOFF FAIL,
+because two rows of the open list it read had nothing left under them; the list is now empty,
+and a whole run with it has not been made, so the design is **not signed off**. The strip
+revision, the hand-off views (LEF, Liberty) and the pin comparison of the two revisions are
+not done yet. The RTL is frozen at commit a491760.
 
-Targets against measured results. Figures marked (S1) come from the first whole sign-off run
-(record [runs/first_signoff.rst](runs/first_signoff.rst), RTL of commit a491760, layout of the
-flow just before commit d216e62). Figures marked (F) come from the flow's own reports at the
-commit named in [runs/runs.csv](runs/runs.csv).
+Targets against measured results, from the whole sign-off run on the sized outline
+([runs/second_signoff.rst](runs/second_signoff.rst), RTL of commit a491760, layout of commit
+4725104) unless marked (F) for the flow's own reports at that commit.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| clk_core period | 952 ps | setup slack +19.2 ps (func, SS) | S1 | met |
-| hold, every mode and corner | 0 ps | +6.2 ps (shift, FF) | S1 | met |
-| hclk, scan shift | 2.5 ns, 10 ns | met in the same run | S1 | met |
-| port budgets (380, 480, 1100 ps) | as locked | sdc 24 of 24, constrained 19 of 19 | S1 | met |
-| SLVT share | at most 35% | 5.6% | F | met |
-| utilization, base outline | 62% | 58.7% | F | open |
-| routing layers | M2 to M7, power M8 and M9 | no signal wire above M7 | S1 | met |
-| static IR drop | at most 3% | 3.66% VDD, 3.92% VSS (estimate, abstract SRAM power) | S1 | open |
-| sustained subrequest rate | at least 2400 per 1000 cycles | 2448 | S1 | met |
-| completion-to-retire latency | at most 9 cycles | 7 | S1 | met |
-| router DRC, DRC, LVS, antenna | none | none | S1 | met |
-| equivalence to RTL | proved | synthesized, placed and routed netlists proved | S1, F | met |
-| coverage | 90% lines and branches | 100%, 100% | S1 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | S1 | met |
-| placed instances | about 84,000 | 113,590 (LANES = 4) | S1 | over, see below |
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| clk_core period | 952 ps | setup slack +30.1 ps (func, SS) | met |
+| hold, every mode and corner | 0 ps | +6.1 ps worst | met |
+| hclk, scan shift | 2.5 ns, 10 ns | met in the same run | met |
+| port budgets (380, 480, 1100 ps) | as locked | sdc 24 of 24, constrained 19 of 19 | met |
+| SLVT share | at most 35% | 3.6% (F) | met |
+| utilization, base outline | 62% | 61.7% (F, range 61 to 63%) | met |
+| routing layers | M2 to M7, power M8 and M9 | no signal wire above M7 | met |
+| static IR drop | at most 3% | 1.64% (estimate, abstract SRAM power) | met |
+| sustained subrequest rate | at least 2400 per 1000 cycles | 2448 | met |
+| completion-to-retire latency | at most 9 cycles | 7 | met |
+| router DRC, DRC, LVS | none | none | met |
+| equivalence to RTL | proved | final netlist proved | met |
+| coverage | 90% lines and branches | 100%, 100% | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | met |
+| scan chains | 16, shift through each | 15 of 1218 to 1219, 1 of 211; shift passes (F) | met |
+| placed instances | about 84,000 | 113,949 (LANES = 4) | over, see below |
+
+The design is one flat level, so flat timing across a hierarchy does not arise.
 
 No value of `LANES` brings the design within a tenth of the planned 84,000 instances:
 synthesis gives 91,047 cells at LANES 2, 92,972 at 3, 95,441 at 4 and 97,536 at 5. Two lanes
@@ -53,7 +58,7 @@ cannot reach the specification's rate (two subrequests a cycle at most), and fou
 Timing and power figures rest on the abstract SRAM views (typical-only timing with a 10%
 derate, a fixed power per macro) and are estimates.
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+Open sign-off items stand in [signoff/pending](signoff/pending) with their figures; it is empty now.
 
 ## Building
 
