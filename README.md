@@ -48,6 +48,11 @@ Targets against measured results, from the whole sign-off run on the sized outli
 | scan chains | 16, shift through each | 15 of 1218 to 1219, 1 of 211; shift passes (F) | met |
 | placed instances | about 84,000 | 113,949 (LANES = 4) | over, see below |
 
+The base outline is a die of 222.264 x 171.450 um (38,107 um2) with a core of 220.104 x
+169.290 um (37,261 um2); the routed cells with taps take 16,229 um2 of the 26,301 um2 that
+the macros and their halos leave free, 61.7% (record
+[runs/ir_and_outline.rst](runs/ir_and_outline.rst)).
+
 The design is one flat level, so flat timing across a hierarchy does not arise.
 
 No value of `LANES` brings the design within a tenth of the planned 84,000 instances:
