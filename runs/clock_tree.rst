@@ -1,6 +1,8 @@
 Clock tree and the SRAM clock pins
 ==================================
 
+Made with the flow of commit d216e62 and the RTL of commit a491760; the flow changed between the runs recorded here, and the last run is the committed one.
+
 The clock trees for clk_core and hclk are built from the clock muxes, which are moved to the centre
 of their registers first, with the 49 SRAM clock pins taken off the network and put back after the
 tree. These runs decided how the macros join the register tree. Each was judged on the placed

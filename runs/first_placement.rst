@@ -1,6 +1,8 @@
 First full-size placement
 =========================
 
+Made with the flow and RTL of commit c251e0b (RTL of commit 5505d09), before the reset synchronizer fix of commit 35f17a3.
+
 The RTL with ``LANES`` = 4 was taken through synthesis, floorplan, macro grid,
 pins, power grid, taps and placement, with the scan swap and stitch in place and
 the functional constraints at the slow corner (5% OCV, the SDC's uncertainties,

@@ -1,6 +1,8 @@
 First routed layout
 ===================
 
+Made with the flow of commit d216e62 and the RTL of commit a491760; the columns before the last show intermediate versions of that flow.
+
 The placed design of the first placement record was taken through the clock tree, global and
 detailed routing, the ECO stage and the finish stage. The first route failed in detail, and five
 changes, each from the router's report or the congestion report, took it to a clean route. Every

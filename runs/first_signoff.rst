@@ -1,6 +1,8 @@
 First whole sign-off run
 ========================
 
+Made on the RTL of commit a491760 and a layout of the flow just before commit d216e62 (before its port buffers and scan-enable slew repair).
+
 The routed base layout of the first route record (LANES = 4, the outline of the first
 placement, 58.6% of the free core area) was given to the sign-off command whole, with
 four cores. It ran in 54 minutes. Every check that judges the design passed but two, and the

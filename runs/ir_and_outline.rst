@@ -1,6 +1,8 @@
 Static IR drop and the base outline
 ===================================
 
+Made with the flow of commit 4725104 and the RTL of commit a491760.
+
 A whole sign-off run on the routed layout of the first route record passed everything but the
 static drop, which stood over the 3% limit on both rails at the register files in the middle of
 the east band::
@@ -56,7 +58,7 @@ Figure                            before               after
 die (um)                          226.098 x 174.420    222.264 x 171.450
 free core area (um2)              27,616               26,301
 cells with taps (um2)             16,196               16,229
-utilisation, routed               58.65%              61.70%
+utilisation, routed               58.65%               61.70%
 router markers                    0                    0
 edges over capacity (last GR)     0                    0
 setup, func, slow (ps)            +28.6                +27.9

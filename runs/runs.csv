@@ -1,9 +1,9 @@
-run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2),note
-first_placement,place,-0.258,-0.258,-0.009,0,not routed,23632,clk_core WNS +0.068; the only miss is hresetn to ahb_hreadyout under the reset set_max_delay; hold with ideal clocks; cells 15486 um2 at 57.5% of 26917 um2 free
-clock_tree,cts,-0.042,not kept,-0.053,not routed,not routed,24211,macro clock pins one buffer each fed two levels above the register leaves; hold before repair -156.9 ps with the pins on a leaf; figures before repair except area
-first_route,route,not extracted,not extracted,not extracted,702,1647,24226,queues of even channels faced the centre; access vias on their pins hit the macro supply bars; extraction refused 315 layout faults
-route_v4_blockage,route,-0.0048,-0.0306,0.0082,12,36,not kept,V4 blockage around macro pin columns; 36 markers between back-to-back macros 10 nm apart; both corners in one session
-route_pair_gap,route,0.0028,0.000,0.0036,7,0,24227,pair gap 64 nm; edges over capacity over the even queues; shift hold repaired from this run on
-route_macro_order,route,0.0218,0.000,-0.0056,1,0,24315,tally bank in the column facing the centre; 1.7% of the die above 100% of routing capacity
-route_final,eco,0.0286,0.000,0.0078,0,0,24342,routability-driven placement at density 0.62; SDC read after parasitics; port buffers; scan_en repaired for slew; ECO had nothing to repair; 16196 um2 of cells with taps at 58.7% of 27616 um2 free
-ir_and_outline,finish,0.0279,0.000,0.0018,0,0,24375,macro M7 straps at 2.7 um and macro M5 at 1.5 um; M8 and M9 at 2.0 um on a 10.8 um pitch; growth 1.19 from the routed area; 16229 um2 of cells with taps at 61.7% of 26301 um2 free; IR drop VDD 1.64% and VSS 1.42% against 3.66% and 3.92%
+run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2),note
+first_placement,c251e0b,place,-0.258,-0.258,-0.009,0,not routed,23632,clk_core WNS +0.068; the only miss is hresetn to ahb_hreadyout under the reset set_max_delay; hold with ideal clocks; cells 15486 um2 at 57.5% of 26917 um2 free
+clock_tree,d216e62,cts,-0.042,not kept,-0.053,not routed,not routed,24211,macro clock pins one buffer each fed two levels above the register leaves; hold before repair -156.9 ps with the pins on a leaf; figures before repair except area
+first_route,d216e62,route,not extracted,not extracted,not extracted,702,1647,24226,queues of even channels faced the centre; access vias on their pins hit the macro supply bars; extraction refused 315 layout faults
+route_v4_blockage,d216e62,route,-0.0048,-0.0306,0.0082,12,36,not kept,V4 blockage around macro pin columns; 36 markers between back-to-back macros 10 nm apart; both corners in one session
+route_pair_gap,d216e62,route,0.0028,0.000,0.0036,7,0,24227,pair gap 64 nm; edges over capacity over the even queues; shift hold repaired from this run on
+route_macro_order,d216e62,route,0.0218,0.000,-0.0056,1,0,24315,tally bank in the column facing the centre; 1.7% of the die above 100% of routing capacity
+route_final,d216e62,eco,0.0286,0.000,0.0078,0,0,24342,routability-driven placement at density 0.62; SDC read after parasitics; port buffers; scan_en repaired for slew; ECO had nothing to repair; 16196 um2 of cells with taps at 58.7% of 27616 um2 free
+ir_and_outline,4725104,finish,0.0279,0.000,0.0018,0,0,24375,macro M7 straps at 2.7 um and macro M5 at 1.5 um; M8 and M9 at 2.0 um on a 10.8 um pitch; growth 1.19 from the routed area; 16229 um2 of cells with taps at 61.7% of 26301 um2 free; IR drop VDD 1.64% and VSS 1.42% against 3.66% and 3.92%
