@@ -63,7 +63,7 @@ cannot reach the specification's rate (two subrequests a cycle at most), and fou
 Timing and power figures rest on the abstract SRAM views (typical-only timing with a 10%
 derate, a fixed power per macro) and are estimates.
 
-Open sign-off items stand in [signoff/pending](signoff/pending) with their figures; it is empty now.
+Open items stand in [signoff/pending](signoff/pending) with their figures, under project keys: the placed-instance count, the strip revision, the hand-off views and the whole run still to be made.
 
 ## Building
 
