@@ -104,3 +104,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_subrequests_per_kcycle"
 min = 2400
+
+# base outline at 62% utilization, fixed at RTL freeze: die 222.264 x 171.450 um
+[[goal]]
+figure = "die_area_um2"
+max = 38108
