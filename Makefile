@@ -135,10 +135,14 @@ $(BUILD)/place.hash: $(BUILD)/6_taps.odb
 $(BUILD)/7_place.odb: $(BUILD)/place.hash
 	$(TIMED) $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/7_place.log
 
-# clock trees and repair at both corners
+# clock trees and repair at both corners; the tree is built to 60 ps of slew so that the routed clock
+# nets stay under the constraints' clock-path limit of 75 ps at the slow corner
 export CTS_MAX_SKEW := 40
 export CTS_MAX_SLEW := 60
-export HOLD_MARGIN := 5
+# The router's own extraction differs from sign-off's, which uses OpenROAD's extractor with the kit's via
+# resistances. On the sized base layout at the fast corner, functional hold read from -4.5 to +5.2 ps
+# against sign-off per endpoint (worst endpoint +1.8 against +6.3 ps), so hold repair keeps 6 ps in hand.
+export HOLD_MARGIN := 6
 cts_INPUTS = flow/settings.tcl flow/cts.tcl flow/cts_shift.tcl $(LAYOUT_OPTIONS) $(FUNC_SDC) $(SHIFT_SDC) \
   $(BUILD)/7_place.odb
 cts_SETTINGS = $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(HOLD_MARGIN)

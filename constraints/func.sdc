@@ -8,6 +8,9 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# clock-path transition, every pin of every tree
+set_max_transition -clock_path 75 [all_clocks]
+
 # propagated once the flow has built the trees
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

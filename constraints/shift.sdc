@@ -3,6 +3,9 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# clock-path transition, every pin of every tree
+set_max_transition -clock_path 75 [all_clocks]
+
 # propagated once the flow has built the trees
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

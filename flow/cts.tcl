@@ -118,12 +118,21 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels {*}$tool_options(clock_tree)
 
 # macro clock pins on the register tree
-# each macro clock pin (25 fF) gets a buffer of its own, fed two levels above the register leaves from
-# the net whose driver is nearest, and placed halfway between that driver and the pin; the macros are
-# then clocked about one buffer ahead of the registers, which their read paths need, while their
-# inputs have setup slack to spare and need 50 ps of hold
+# The macros of one band row share a trunk buffer at the middle of their clock pins, fed two levels
+# above the register leaves, and each macro has a buffer beside its clock pins (25 fF each), so the
+# macros take as many buffers as the registers. A buffer for each pin halfway between the feed and the
+# pin put up to 100 um of wire on both sides and read 82 to 144 ps of slew at the slow corner, and only
+# three nets three levels up could feed trunks.
 proc driver_of {net} {
   return [[$net getFirstOutput] getInst]
+}
+
+proc up_one {net} {
+  set upper [driver_of $net]
+  if {[string match BUF* [[$upper getMaster] getName]]} {
+    return [[$upper findITerm A] getNet]
+  }
+  return $net
 }
 
 proc feeds {net} {
@@ -133,47 +142,94 @@ proc feeds {net} {
     if {$parity != 0} {
       continue
     }
-    set feed [[[driver_of [$register getNet]] findITerm A] getNet]
-    set upper [driver_of $feed]
-    if {[string match BUF* [[$upper getMaster] getName]]} {
-      set feed [[$upper findITerm A] getNet]
-    }
+    set feed [up_one [[[driver_of [$register getNet]] findITerm A] getNet]]
     dict set found [$feed getName] $feed
   }
   return [dict values $found]
 }
 
-set macro_buffer [$db findMaster [lindex $clock_buffers end]]
-set macro_count 0
-set feeds_of [dict create]
-foreach {iterm net} $macro_pins {
-  if {![dict exists $feeds_of [$net getName]]} {
-    dict set feeds_of [$net getName] [feeds $net]
+proc place_buffer {block master name input x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc pin_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# rows of macros of one kind by their south edge, with the clock net each hung on
+set rows [dict create]
+set row_net [dict create]
+foreach {iterm net} $macro_pins {
+  set inst [$iterm getInst]
+  set row [list [[$inst getMaster] getName] [lindex [$inst getLocation] 1]]
+  dict lappend rows $row $iterm
+  dict set row_net $row $net
+}
+
+# the driver of each feed takes the root's cell for the extra trunk wire; with a BUFx12 a 30 um trunk
+# wire left 75.4 ps of slew on the feed at the slow corner
+set root_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set macro_buffer [$db findMaster [lindex $clock_buffers end]]
+set trunk_count 0
+set macro_count 0
+set feed_count [dict create]
+dict for {row iterms} $rows {
+  set net [dict get $row_net $row]
+  lassign [pin_centre $iterms] centre_x centre_y
+
+  # Each trunk has a feed of its own. Two trunk wires of 93 and 130 um on one feed gave 102 ps of slew at
+  # the slow corner on that net.
   set best ""
-  foreach feed [dict get $feeds_of [$net getName]] {
-    set location [[driver_of $feed] getLocation]
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+  foreach feed [feeds $net] {
+    if {[dict exists $feed_count [$feed getName]]} {
+      continue
+    }
+    lassign [[driver_of $feed] getLocation] feed_x feed_y
+    set distance [expr {abs($feed_x - $centre_x) + abs($feed_y - $centre_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $feed
       set best_distance $distance
-      set best_location $location
     }
   }
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_[incr macro_count]]
-  set branch [odb::dbNet_create $block clknet_macro_$macro_count]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
-  lassign $best_location feed_x feed_y
-  $buffer setLocation [expr {($feed_x + $pin_x) / 2}] [expr {($feed_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s/%s fed from %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  if {$best eq ""} {
+    error "clock tree: no feed left for the macro row $row"
+  }
+  dict incr feed_count [$best getName]
+  set feed_driver [driver_of $best]
+  if {[[$feed_driver getMaster] getName] ne [$root_buffer getName]} {
+    $feed_driver swapMaster $root_buffer
+  }
+  set trunk [place_buffer $block $macro_buffer clkbuf_macro_trunk_[incr trunk_count] $best $centre_x $centre_y]
+  puts [format "clock tree: %s row at %.2f um, %d clock pins, trunk fed from %s, %.1f um away" \
+    [lindex $row 0] [expr {[lindex $row 1] / double($dbu)}] [llength $iterms] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+
+  # a buffer beside the clock pins of each macro
+  set pins_of [dict create]
+  foreach iterm $iterms {
+    dict lappend pins_of [[$iterm getInst] getName] $iterm
+  }
+  dict for {macro pins} $pins_of {
+    lassign [pin_centre $pins] pin_x pin_y
+    set branch [place_buffer $block $macro_buffer clkbuf_macro_[incr macro_count] $trunk $pin_x $pin_y]
+    foreach iterm $pins {
+      $iterm connect $branch
+    }
+  }
 }
 detailed_placement
 
