@@ -314,3 +314,4 @@ ci: check_floorplan check_floorplan_bad check_route check_route_bad $(ROUTE_REPO
 clean:
 	rm -rf $(BUILD)
 include tools/equivalence.mk
+include size.mk
