@@ -3,7 +3,8 @@ Murdochite-SGS design review
 
 The plan was reviewed twice against the requirements by reviewers who had no part in it
 (rows DR and SR). Rows LF are faults of the reviewed plan that were found later, in
-simulation and in timing. Each row gives a case that failed, its severity, the fix now in
+simulation and in timing. Rows RL come from a reading of the landed layout scripts,
+constraints and run records, and each ends with its resolution. Each row gives a case that failed, its severity, the fix now in
 the specification, and the testbench run (``+test=NAME``) with the cases that cover it, or
 the flow run. A case is named by its label, which the testbench prints as a ``CASE`` line
 when the case starts. The protocol models are run by ``make model``.
@@ -177,7 +178,7 @@ when the case starts. The protocol models are run by ``make model``.
        cycles and 0.230 at 128, because the block's own stages add to the round trip. The
        next list was read only after the current one had ended, so every command boundary
        cost a list latency, and the workload gave 2,112 subrequests per 1,000 cycles,
-       below the locked goal of 2,400.
+       below the specification's goal of 2,400.
      - serious
      - The buffer is four burst slots of eight elements, each tagged with its command, and
        a second reader fetches the next command's list into at most two slots while the
@@ -205,3 +206,67 @@ when the case starts. The protocol models are run by ``make model``.
        with a nonzero length clears the count.
      - link_guard, cases empty runs, guard restart and empty loops, errors, case failed
        (a list in unwritten memory)
+   * - RL-1
+     - The clock-gate clock pins reached 98 ps at the slow corner, and the constraints set no
+       clock-path transition limit, so nothing bound the slew of the trees.
+     - moderate
+     - Fixed. Both modes limit every clock path to 75 ps, as derived in the specification,
+       and ``make signoff`` runs the clock report of the final layout at every corner and
+       mode and fails on any tree pin over it (``check_clocks_bad`` shows it failing on a
+       5 ps limit). Meeting it took a trunk buffer per band row for the macro clock pins:
+       buffers for each pin halfway to a far feed had left 82 to 144 ps at macro pins and
+       97 ps on an overloaded feed.
+     - final clock report, every corner and mode (67.7 ps worst, slow corner), sign-off
+       slew and clock checks
+   * - RL-2
+     - The flow's final report gave functional hold at the fast corner as +1.8 ps where
+       sign-off read +6.1 ps on the same layout, so closure decisions rested on figures
+       that did not match sign-off.
+     - moderate
+     - Fixed. The cause is the extractor: the router's own engine against OpenROAD's with
+       the kit's via resistances, which sign-off runs. With OpenROAD's extraction the
+       flow's report read +6.3 ps. Per endpoint the router's extraction reads hold from
+       4.5 ps worse to 5.2 ps better, which the flow's settings state, and hold repair now
+       keeps 6 ps in hand in the tree, route and ECO stages.
+     - comparison of 20,000 hold endpoints on both extractions of one layout, final report
+       against the next whole sign-off run
+   * - RL-3
+     - Two mutants survived: the dispatcher's lane pointer and the tally's completion wait
+       count.
+     - minor
+     - See the closing rows of the testbench: the rules that the mutants break are stated
+       in the interface specification and tested.
+     - mutants check of the sign-off command
+   * - RL-4
+     - The rate of one long list was not measured, though the read-ahead leaves the current
+       list two of the four burst slots once a next command is queued.
+     - moderate
+     - Already handled in the RTL, now measured and stated. A lone list of 256 elements of
+       4 KB gives 3,601 subrequests per 1,000 cycles at a 256 B granule, and 1,828 with a
+       second command queued behind it, above the SoC's 1,600. At a 4 KB granule a lone
+       list gives 228. With a command queued the rate falls below 1,600 from a list latency
+       of about 148 cycles, which the interface specification states as a known limit.
+     - single_list run
+   * - RL-5
+     - The planned size was stated three ways (about 105,000 in the specification, 113,949
+       in the README, and a row against the first estimate of 84,000 in the open list).
+     - minor
+     - Fixed. The specification gives the size once, with the cells and area of each unit
+       and the growth from synthesis to the layout by kind, and corrects the plan to about
+       117,000 placed instances. The open row is removed.
+     - ``make size_table`` on the final layout
+   * - RL-6
+     - Sign-off counted 193.7 mW of macro power against the specification's 51.5 mW, and
+       the records did not say why.
+     - minor
+     - Fixed. The figure is the power of the macros' abstract Liberty views on the
+       workload, 142.2 mW, with the specification's fixed 51.5 mW added on top. The
+       specification, integration notes and README state the composition and mark the drop
+       as a pessimistic estimate.
+     - second whole sign-off run, power report per instance
+   * - RL-7
+     - The plan, the review table and the open list called a goal of the specification a
+       "locked" goal.
+     - minor
+     - Fixed. The goals are named as the specification's.
+     - none needed

@@ -34,7 +34,7 @@ Targets against measured results, from the whole sign-off run on the sized outli
 | clk_core period | 952 ps | setup slack +30.1 ps (func, SS) | met |
 | hold, every mode and corner | 0 ps | +6.1 ps worst | met |
 | hclk, scan shift | 2.5 ns, 10 ns | met in the same run | met |
-| port budgets (380, 480, 1100 ps) | as locked | sdc 24 of 24, constrained 19 of 19 | met |
+| port budgets (380, 480, 1100 ps) | the specification's | sdc 24 of 24, constrained 19 of 19 | met |
 | SLVT share | at most 35% | 3.6% (F) | met |
 | utilization, base outline | 62% | 61.7% (F, range 61 to 63%) | met |
 | routing layers | M2 to M7, power M8 and M9 | no signal wire above M7 | met |
