@@ -314,4 +314,6 @@ ci: check_floorplan check_floorplan_bad check_route check_route_bad $(ROUTE_REPO
 clean:
 	rm -rf $(BUILD)
 include tools/equivalence.mk
+include strip.mk
+include handoff.mk
 include size.mk

@@ -1,0 +1,23 @@
+read_db $::env(HANDOFF_DB)
+source flow/settings.tcl
+
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+
+# worst path through each port, by edge at the port, for the comparison with the timing model
+set folder $::env(HANDOFF_ARCS)
+file mkdir $folder
+foreach name $::env(HANDOFF_ARC_PORTS) {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    set side from
+  } else {
+    set side to
+  }
+  foreach delay {max min} {
+    foreach edge {rise fall} {
+      report_checks -${edge}_$side $port -path_delay $delay -format json > $folder/$name.$delay.$edge.json
+    }
+  }
+}

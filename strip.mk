@@ -1,0 +1,1 @@
+# strip revision: the north edge moved south on the routed base database
