@@ -81,7 +81,8 @@
       "+test=latency",
       "+test=retire_order",
       "+test=errors",
-      "+test=link_guard"
+      "+test=link_guard",
+      "+test=single_list"
     ]
   },
   "spec": "doc/interface.rst",

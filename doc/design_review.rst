@@ -234,9 +234,14 @@ when the case starts. The protocol models are run by ``make model``.
      - Two mutants survived: the dispatcher's lane pointer and the tally's completion wait
        count.
      - minor
-     - See the closing rows of the testbench: the rules that the mutants break are stated
-       in the interface specification and tested.
-     - mutants check of the sign-off command
+     - Fixed by tests, with the design and the mutant draw unchanged. The interface
+       specification now states the dispatcher's turn order (each element goes to the next
+       lane with a free next-element register) and the tally withhold (grants stop in the
+       second cycle after a completion has waited 4, so a retire behind a busy bank comes
+       exactly 13 cycles after its completion). Both rules are tested, and every mutant of
+       the draw is now caught.
+     - aligned, cases lanes 1 to 6 with gaps 0 to 3; latency, cases latency busy 0 to 7;
+       mutants check (30 of 30, 20 of 20)
    * - RL-4
      - The rate of one long list was not measured, though the read-ahead leaves the current
        list two of the four burst slots once a next command is queued.

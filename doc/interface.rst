@@ -432,6 +432,56 @@ high a port takes one subrequest every cycle. A subrequest never leaves its port
 has been counted as issued for its slot, so a completion can be returned as soon as the
 subrequest has been taken.
 
+Subrequest rate
+~~~~~~~~~~~~~~~
+
+The block has four lanes, and each lane issues at most one subrequest a cycle. The
+dispatcher hands the elements to the lanes in turn: each element goes to the first lane,
+counting on from the lane that took the previous element, whose next-element register is
+free. Elements handed out one after another therefore run in different lanes while lanes
+have room, whatever the time between them.
+
+The sustained rate depends on the traffic. The figures below were measured with a list
+latency of 128 cycles, fold mask 0x7FF, one subrequest a cycle taken at every port, and a
+window that leaves out the start and the end of the traffic. The SoC needs 1,600
+subrequests per 1,000 cycles at a 256 B granule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - Traffic
+     - Granule
+     - Per 1,000 cycles
+     - Limited by
+   * - 48 commands of 32 elements of 4 KB, 16 requesters (run workload)
+     - 256 B
+     - 2,448
+     - list reads, two burst slots per list
+   * - one command of 256 elements of 4 KB, nothing queued behind it (run single_list)
+     - 256 B
+     - 3,601
+     - channel conflicts between lanes
+   * - the same list
+     - 4 KB
+     - 228
+     - list reads, four burst slots
+   * - the same list with a second command queued behind it
+     - 256 B
+     - 1,828
+     - list reads, two burst slots
+
+A list read alone keeps all four burst slots, 32 elements per round trip of about the list
+latency plus 12 cycles, or 0.228 elements a cycle at a latency of 128 cycles. At a 4 KB
+granule each element is one subrequest, so this is the rate. At 256 B it would allow 3,657,
+but the fold gives every 4 KB element its own order of channels, and lanes that meet on a
+channel wait for each other. Once a next command is queued, its list is read ahead into at
+most two of the four slots, and those slots then wait full until the current list has
+ended. The current list then gets 16 elements per round trip, 256 / (L + 12) subrequests a
+cycle for a list latency of L cycles at a 256 B granule, which falls below the SoC's need
+for L above 148 cycles. The workload's commands always have a next command queued, so their
+lists are read with the same split.
+
 Completion ports and tally rules
 --------------------------------
 
@@ -444,6 +494,13 @@ For each slot and channel the block counts issued and completed bytes. A channel
 for a slot while issued exceeds completed. A completion of n bytes (length minus one plus
 one) for an allocated slot adds min(n, issued - completed) to completed. If n exceeds that
 room the slot gets OVER. If its error bit is 1 the slot gets CPL_ERR.
+
+Each channel has two tally banks, one for even and one for odd slots. An issue always
+takes its bank first. A completion for the same slot is applied together with the issue,
+and a completion for another slot of that bank waits in the port buffer. Once a completion
+has waited 4 cycles, the channel grants nothing in the second cycle after the fourth, which
+leaves the bank free for the completion in the cycle after that. Grants never stop for a
+completion that has waited fewer than 4 cycles.
 
 A completion is checked in the cycle after it is taken. If its slot is not allocated then,
 or is allocated in that same cycle, the completion is dropped, counted in STRAY_CPL, and
@@ -465,6 +522,9 @@ Each command retires exactly once, with one retire word. Retire words of one req
 leave in the order in which that requester's commands were accepted. The order between
 requesters is free. Without contention a command's retire word is in the retire output
 register at most 9 cycles after its last completion was in the completion port register.
+If issues for another slot keep the bank of that completion busy, and nothing else
+contends, the retire word is there exactly 13 cycles after it: the 7 cycles of the planned
+path, 4 cycles of waiting, and 2 until the stopped grant frees the bank.
 Back-pressure on ret_ready never loses or reorders a word.
 
 Registers
@@ -552,7 +612,8 @@ Where requests meet
      - both are applied in one update
    * - an issue and a completion reach one tally bank in one cycle, for different slots
      - the issue goes first and the completion waits in the port buffer. A completion that
-       has waited 4 cycles stops that channel's grants for one cycle
+       has waited 4 cycles stops that channel's grants for one cycle (see Completion ports
+       and tally rules)
    * - updates for one slot on several channels in one cycle
      - all are applied in the same cycle
    * - a completion for a slot that is not allocated

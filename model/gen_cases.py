@@ -42,6 +42,7 @@ OP_MEASURE_STOP = 0x16
 OP_CASE = 0x17
 OP_LIMIT = 0x18
 OP_EXPECT_WAITING = 0x19
+OP_WAIT_COUNT = 0x1A
 
 READY_FULL = 0
 READY_RANDOM = 1
@@ -53,6 +54,13 @@ LIST_GAP = 640
 ALL_CHANNELS = 0xFF
 BOUNDARY_ID = 0xFFF
 ALTERNATIVE_STRIDE = 0x1000
+
+# figure that OP_MEASURE_STOP prints
+FIGURE_WORKLOAD = 0
+FIGURE_ALIGNED = 1
+FIGURE_SINGLE_256 = 2
+FIGURE_SINGLE_4K = 3
+FIGURE_SINGLE_QUEUED = 4
 
 
 def data_address(command_id, element, offset=0, marker=ref.MARK_NORMAL):
@@ -141,8 +149,8 @@ class Case:
             self.config.write(offset, value)
         self.op(OP_RESET_BOTH, core_cycles, data)
 
-    def release(self, command_id, timed=False):
-        self.op(OP_RELEASE, command_id, int(timed))
+    def release(self, command_id, timed=False, bank_busy=False):
+        self.op(OP_RELEASE, command_id, int(timed) | (int(bank_busy) << 1))
 
     # lists
     def allocate(self, size, offset=0):
@@ -309,15 +317,48 @@ def case_workload(seed):
     case.wait(1500)
     case.op(OP_MEASURE_START)
     case.op(OP_WAIT_SUBS, commands[40])
-    case.op(OP_MEASURE_STOP, 0)
+    case.op(OP_MEASURE_STOP, FIGURE_WORKLOAD)
     case.drain()
+    case.op(OP_CHECK_COUNTERS)
+    return case
+
+
+def case_single_list(seed):
+    """One requester with one list of 256 elements of 4 KB, at a 256 B and at a 4 KB granule, and at
+    256 B again with a second command queued behind it. The workload's list latency and the same kind
+    of window are used: from an eighth to seven eighths of the measured command's pieces."""
+    case = Case("single_list", seed)
+    case.op(OP_LIMIT, 0, 30000)
+    case.memory_mode((128, 128))
+    case.sink_mode(READY_FULL, latency=(40, 100))
+    case.retire_mode(READY_FULL)
+    # the SoC needs 1.6 subrequests a cycle at a 256 B granule, 4 per cycle being about 2.5 times its need
+    for granule, figure, queued, floor in ((0, FIGURE_SINGLE_256, 0, 1600), (4, FIGURE_SINGLE_4K, 0, 0),
+                                           (0, FIGURE_SINGLE_QUEUED, 32, 1600)):
+        case.label("single %d %d" % (256 << granule, queued))
+        case.configure(granule, ref.FOLD_RESET)
+        commands = []
+        for count in (256, queued):
+            if count:
+                command_id = case.new_id()
+                words = [ref.encode_element(data_address(command_id, element), 4096,
+                                            ref.TYPE_LAST if element + 1 == count else ref.TYPE_DATA)
+                         for element in range(count)]
+                list_address, _ = case.place_segments([words], offset=0)
+                commands.append(case.command(list_address, count * 4096, 0, command_id))
+        pieces = len(case.results[commands[0]].pieces)
+        case.op(OP_WAIT_COUNT, commands[0], pieces // 8)
+        case.op(OP_MEASURE_START)
+        case.op(OP_WAIT_COUNT, commands[0], pieces * 7 // 8)
+        case.op(OP_MEASURE_STOP, figure, floor)
+        case.drain()
     case.op(OP_CHECK_COUNTERS)
     return case
 
 
 def case_aligned(seed):
     """DR-3: aligned 4 KB elements without fold; DR-12 and DR-13: credits and a full queue; lanes
-    that wait for one channel take turns."""
+    that wait for one channel take turns, and elements handed out one after another get different lanes."""
     case = Case("aligned", seed)
     case.op(OP_LIMIT, 0, 60000)
     case.label("DR-3")
@@ -336,7 +377,7 @@ def case_aligned(seed):
     case.wait(800)
     case.op(OP_MEASURE_START)
     case.op(OP_WAIT_SUBS, commands[40])
-    case.op(OP_MEASURE_STOP, 1, 3995)
+    case.op(OP_MEASURE_STOP, FIGURE_ALIGNED, 3995)
     case.drain()
 
     for channel in range(8):
@@ -376,6 +417,27 @@ def case_aligned(seed):
             case.wait(300)
             case.sink_mode(READY_FULL, channels=1 << channel)
             case.drain()
+
+    # Three commands of one two-piece element each for one blocked channel, the second and third
+    # presented after a gap, reach the dispatcher once the filler has left the lanes. They get
+    # three different lanes, so their pieces take turns at the channel whatever the gap.
+    case.memory_mode((8, 8))
+    for channel in (1, 6):
+        for gap in range(4):
+            case.label("lanes %d %d" % (channel, gap))
+            case.sink_mode(READY_LOW, channels=1 << channel)
+            case.command(*one_channel_list(case, channel, 128, 256, channel))
+            case.wait(300)
+            for index in range(3):
+                command_id = case.new_id()
+                words = [ref.encode_element(data_address(command_id, 0, two_piece_offset(case, command_id, 0, channel)),
+                                            512, ref.TYPE_LAST)]
+                list_address, _ = case.place_segments([words])
+                case.command(list_address, 512, 8 + index, command_id, alternating=True, gap=gap if index else 0)
+            case.wait(300)
+            case.sink_mode(READY_FULL, channels=1 << channel)
+            case.drain()
+    case.memory_mode((16, 24))
 
     # queues backed up behind slow ports on every channel
     case.label("backlog")
@@ -693,7 +755,8 @@ def case_reset_min(seed):
 
 
 def case_latency(seed):
-    """Completion-to-retire latency without contention, at most 9 cycles."""
+    """Completion-to-retire latency without contention, at most 9 cycles, and 13 cycles when issues of
+    another slot keep the completion's bank busy."""
     case = Case("latency", seed)
     case.op(OP_LIMIT, 0, 40000)
     case.sink_mode(READY_FULL, latency=(4, 8))
@@ -723,6 +786,24 @@ def case_latency(seed):
     for command_id in fillers:
         case.release(command_id)
     case.drain()
+
+    # The waiting command takes slot 0 and the stream slot 2, so the stream's issues keep the
+    # even bank of the channel busy when the held completion is released.
+    for channel in range(8):
+        case.label("latency busy %d" % channel)
+        waiting = case.single(channel, requester=1, marker=ref.MARK_HOLD)
+        spacer = case.single((channel + 3) % 8, requester=2, marker=ref.MARK_HOLD)
+        case.op(OP_WAIT_SUBS, waiting)
+        case.op(OP_WAIT_SUBS, spacer)
+        case.sink_mode(READY_LOW, channels=1 << channel)
+        case.command(*one_channel_list(case, channel, 256, 256, 3))
+        case.wait(350)
+        case.sink_mode(READY_FULL, latency=(4, 8), channels=1 << channel)
+        case.wait(20)
+        case.release(waiting, timed=True, bank_busy=True)
+        case.op(OP_WAIT_RETIRED, waiting)
+        case.release(spacer)
+        case.drain()
     case.op(OP_CHECK_COUNTERS)
     return case
 
@@ -1066,6 +1147,7 @@ CORRUPTIONS = {
     "order": ("errors", lambda case: flip_expected(case, 1 << 195, lambda line: (line >> 195) & 1)),
     "register": ("errors", lambda case: corrupt_program(case, OP_AHB_CHECK, lambda word: word ^ 1)),
     "throughput": ("workload", lambda case: corrupt_program(case, OP_MEASURE_STOP, lambda word: word | 9999)),
+    "single_rate": ("single_list", lambda case: corrupt_program(case, OP_MEASURE_STOP, lambda word: word | 9999)),
     "stream": ("aligned", lambda case: corrupt_program(case, OP_EXPECT_STREAM, lambda word: word | 100000)),
     "waiting": ("retire_order", lambda case: corrupt_program(case, OP_EXPECT_WAITING,
                                                              lambda word: word & ~(0xFFFFFF << 128) | (1 << 128))),
@@ -1073,6 +1155,7 @@ CORRUPTIONS = {
 
 RUNS = {
     "workload": lambda: case_workload(1),
+    "single_list": lambda: case_single_list(11),
     "aligned": lambda: case_aligned(2),
     "random": lambda: case_random("random", 3, 300),
     "reset_core": lambda: case_reset_core(4),

@@ -13,8 +13,9 @@ BENCH_MACROS := $(wildcard tb/macros/*.v)
 BENCH_RTL = $(shell test -f $(BENCH_RTL_LIST) && sed -e 's://.*$$::' -e '/^ *[-+]/d' $(BENCH_RTL_LIST))
 
 # runs, by the name that make and the logs use
-BENCH_RUNS := workload aligned random random_seed2 reset_core reset_ahb reset_min latency retire_order errors link_guard
+BENCH_RUNS := workload single_list aligned random random_seed2 reset_core reset_ahb reset_min latency retire_order errors link_guard
 BENCH_ARGS_workload := +test=workload
+BENCH_ARGS_single_list := +test=single_list
 BENCH_ARGS_aligned := +test=aligned
 BENCH_ARGS_random := +test=random +seed=1
 BENCH_ARGS_random_seed2 := +test=random +seed=2
@@ -78,4 +79,4 @@ bench-cases-check:
 
 # every check of the bench must report a wrong expectation
 bench-checks: $(BENCH_BINARY)
-	python3 tb/bench_checks.py $(BENCH_BINARY) --period $(BENCH_PERIOD_NS)
+	python3 tb/bench_checks.py $(BENCH_BINARY) --period $(BENCH_PERIOD_NS) --work $(BENCH_DIR)/checks

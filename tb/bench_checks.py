@@ -27,6 +27,8 @@ CHECKS = {
     "completion": ("errors", ["+break=completion"], None, "retired with"),
     "slot": ("errors", ["+break=slot"], None, "moved from slot"),
     "latency": ("latency", ["+latency_limit=2"], None, "completion-to-retire latency"),
+    "busy_latency": ("latency", ["+busy_bank_latency=12"], None, "with its bank busy"),
+    "single_rate": ("single_list", [], "single_rate", "subrequests per 1000 cycles"),
     "overtaking": ("aligned", ["+overtake_limit=0"], None, "later elements"),
     "alternation": ("aligned", ["+break=alternation"], None, "in a row"),
     "cmd_ready": ("reset_core", ["+ready_bound=10"], None, "cmd_ready still low"),

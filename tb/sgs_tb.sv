@@ -8,6 +8,8 @@ module sgs_tb;
   localparam int CHANNELS = 8;
   localparam int PROGRAM_WORDS = 4096;
   localparam int LATENCY_LIMIT = 9;
+  // 7 cycles, 4 waiting for the bank, and 2 until the grant that the completion stops
+  localparam int BUSY_BANK_LATENCY = 13;
   localparam int LANES = 4;
   // A lane holds up to four one-piece elements (next, cut, precomputed, presented), and while it
   // waits, each other lane is granted once per grant of its own.
@@ -45,6 +47,7 @@ module sgs_tb;
   localparam logic [7:0] OP_CASE = 8'h17;
   localparam logic [7:0] OP_LIMIT = 8'h18;
   localparam logic [7:0] OP_EXPECT_WAITING = 8'h19;
+  localparam logic [7:0] OP_WAIT_COUNT = 8'h1A;
 
   // registers
   localparam logic [31:0] REG_GRANULE = 32'h04;
@@ -122,6 +125,7 @@ module sgs_tb;
   string         cases = "tests/cases";
   string         break_check = "";
   int            latency_limit = LATENCY_LIMIT;
+  int            busy_bank_latency = BUSY_BANK_LATENCY;
   int            overtake_limit = OVERTAKE_LIMIT;
   int            ready_bound = CFG_READY_BOUND;
   logic          trace = 1'b0;
@@ -139,6 +143,7 @@ module sgs_tb;
   logic [7:0]    slot_of [IDS];
   logic          has_slot [IDS];
   logic          timed [IDS];
+  logic          bank_busy [IDS];
   int            seen_count [IDS];
   longint        seen_bytes [IDS];
   logic [63:0]   seen_hash [IDS];
@@ -161,6 +166,7 @@ module sgs_tb;
   int            latency_worst = -1;
   int            alternative_seen [ALTERNATIVES];
   int            latency_samples = 0;
+  int            busy_latency_worst = -1;
   logic [255:0]  elements_seen [int];
   int            previous_element [int];
   int            overtake_worst = -1;
@@ -479,6 +485,7 @@ module sgs_tb;
     #(core_period * 0.1);
     $display("FIGURE cycles %0d", edges);
     if (latency_samples > 0) $display("FIGURE completion_to_retire_cycles %0d", latency_worst);
+    if (busy_latency_worst >= 0) $display("FIGURE busy_bank_completion_to_retire_cycles %0d", busy_latency_worst);
     if (ready_samples > 0) $display("FIGURE cmd_ready_after_reset_cycles %0d", ready_worst);
     if (overtake_worst >= 0) $display("most later elements granted ahead of one element: %0d", overtake_worst);
     if (alternative_seen[0] + alternative_seen[1] + alternative_seen[2] > 0) begin
@@ -656,13 +663,16 @@ module sgs_tb;
     elements_seen[id][element] = 1'b1;
   endfunction
 
-  // two elements of two pieces each that wait in two lanes for one channel take turns
+  // Elements of two pieces that wait in different lanes for one channel take turns there, one
+  // piece each. The last marked piece on each channel is kept as command * 256 + element.
   function automatic void check_alternation(input int channel, input int id, input int element);
-    if (previous_element.exists(id) && (previous_element[id] == element) != (break_check == "alternation")) begin
-      fail($sformatf("channel %0d: two pieces of element %0d of command %0d in a row while the other waited", channel,
-                     element, id));
+    int piece;
+    piece = id * 256 + element;
+    if (previous_element.exists(channel) && (previous_element[channel] == piece) != (break_check == "alternation")) begin
+      fail($sformatf("channel %0d: two pieces of element %0d of command %0d in a row while another element waited",
+                     channel, element, id));
     end
-    previous_element[id] = element;
+    previous_element[channel] = piece;
   endfunction
 
   function automatic void observe_completion(input int channel, input logic [47:0] word, input logic [63:0] edge_number);
@@ -706,12 +716,19 @@ module sgs_tb;
     end
     if (timed[id]) begin
       latency = int'(first_edge - last_completion_edge[id]);
-      latency_samples++;
-      if (latency > latency_worst) latency_worst = latency;
-      $display("latency command %0d: completion at %0d, retire register at %0d, %0d cycles", id,
-               last_completion_edge[id], first_edge, latency);
-      assert (latency <= latency_limit)
-      else fail($sformatf("completion-to-retire latency of command %0d is %0d cycles", id, latency));
+      $display("latency command %0d: completion at %0d, retire register at %0d, %0d cycles%s", id,
+               last_completion_edge[id], first_edge, latency, bank_busy[id] ? " (bank busy)" : "");
+      if (bank_busy[id]) begin
+        if (latency > busy_latency_worst) busy_latency_worst = latency;
+        assert (latency == busy_bank_latency)
+        else fail($sformatf("completion-to-retire latency of command %0d is %0d cycles with its bank busy, expected %0d",
+                            id, latency, busy_bank_latency));
+      end else begin
+        latency_samples++;
+        if (latency > latency_worst) latency_worst = latency;
+        assert (latency <= latency_limit)
+        else fail($sformatf("completion-to-retire latency of command %0d is %0d cycles", id, latency));
+      end
     end
     command_state[id] = RETIRED;
     live--;
@@ -1133,6 +1150,22 @@ module sgs_tb;
           end
         end
 
+        // until a command has issued the given number of subrequests
+        OP_WAIT_COUNT: begin
+          limit = (data[63:32] != 0) ? int'(data[63:32]) : WAIT_LIMIT;
+          waited = 0;
+          while (command_state[id] == QUEUED || (command_state[id] == ACCEPTED && seen_count[id] < int'(data[31:0]))) begin
+            tick();
+            waited++;
+            if (waited > limit) begin
+              fail($sformatf("command %0d: %0d of %0d subrequests after %0d cycles", id, seen_count[id], data[31:0],
+                             waited));
+              break;
+            end
+          end
+          if (command_state[id] != ACCEPTED) fail($sformatf("command %0d ended before %0d subrequests", id, data[31:0]));
+        end
+
         OP_WAIT_RETIRED: begin
           waited = 0;
           while (command_state[id] == QUEUED || command_state[id] == ACCEPTED) begin
@@ -1151,6 +1184,7 @@ module sgs_tb;
           released[id] = 1'b1;
           release_count = release_count + 1;
           timed[id] = data[0];
+          bank_busy[id] = data[1];
         end
 
         OP_CONFIG: begin
@@ -1265,8 +1299,13 @@ module sgs_tb;
           longint span;
           span = longint'(edges) - measure_edges;
           rate = (span > 0) ? ((subrequests_total - measure_subrequests) * 1000) / span : 0;
-          if (argument == 0) $display("FIGURE subrequests_per_kcycle %0d", rate);
-          else $display("FIGURE aligned_subrequests_per_kcycle %0d", rate);
+          case (argument)
+            24'd0: $display("FIGURE subrequests_per_kcycle %0d", rate);
+            24'd1: $display("FIGURE aligned_subrequests_per_kcycle %0d", rate);
+            24'd2: $display("FIGURE single_list_subrequests_per_kcycle_256 %0d", rate);
+            24'd3: $display("FIGURE single_list_subrequests_per_kcycle_4k %0d", rate);
+            default: $display("FIGURE single_list_subrequests_per_kcycle_256_queued %0d", rate);
+          endcase
           measuring = 1'b0;
           $display("%0d subrequests in %0d cycles, %0.2f list reads outstanding on average",
                    subrequests_total - measure_subrequests, span, real'(measure_reads) / real'(span));
@@ -1307,6 +1346,7 @@ module sgs_tb;
       slot_of[id] = 8'h0;
       has_slot[id] = 1'b0;
       timed[id] = 1'b0;
+      bank_busy[id] = 1'b0;
       seen_count[id] = 0;
       seen_bytes[id] = 0;
       seen_hash[id] = 64'h0;
@@ -1342,6 +1382,7 @@ module sgs_tb;
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("break=%s", break_check));
     void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("busy_bank_latency=%d", busy_bank_latency));
     void'($value$plusargs("overtake_limit=%d", overtake_limit));
     void'($value$plusargs("ready_bound=%d", ready_bound));
     trace = $test$plusargs("trace");
