@@ -309,7 +309,8 @@ check_clocks_bad: $(BUILD)/9_route.odb
 	grep -m 3 "^FAIL clk_core" $(BUILD)/reports/bad/clocks.txt
 	grep -q "^FAIL clk_core func typical: slew" $(BUILD)/reports/bad/clocks.txt
 
-ci: check_floorplan check_floorplan_bad check_route check_route_bad $(ROUTE_REPORTS)/clocks.txt check_clocks_bad
+ci: check_floorplan check_floorplan_bad check_route check_route_bad $(ROUTE_REPORTS)/clocks.txt check_clocks_bad \
+  check_lef_pins_bad check_liberty_arcs_bad size_table_bad
 
 clean:
 	rm -rf $(BUILD)

@@ -7,3 +7,5 @@ route_pair_gap,d216e62,route,0.0028,0.000,0.0036,7,0,24227,pair gap 64 nm; edges
 route_macro_order,d216e62,route,0.0218,0.000,-0.0056,1,0,24315,tally bank in the column facing the centre; 1.7% of the die above 100% of routing capacity
 route_final,d216e62,eco,0.0286,0.000,0.0078,0,0,24342,routability-driven placement at density 0.62; SDC read after parasitics; port buffers; scan_en repaired for slew; ECO had nothing to repair; 16196 um2 of cells with taps at 58.7% of 27616 um2 free
 ir_and_outline,4725104,finish,0.0279,0.000,0.0018,0,0,24375,macro M7 straps at 2.7 um and macro M5 at 1.5 um; M8 and M9 at 2.0 um on a 10.8 um pitch; growth 1.19 from the routed area; 16229 um2 of cells with taps at 61.7% of 26301 um2 free; IR drop VDD 1.64% and VSS 1.42% against 3.66% and 3.92%
+clock_slew_limit,a64a480 with the limit added,finish,0.0059,0.000,0.0089,0,0,not kept,clock-path limit of 75 ps in both modes; 35 clock pins over it at the slow corner on one feed with 22 macro buffers; 10431 hold buffers with 6 ps of hold margin
+clock_slew,2f509fb,finish,0.0259,0.000,0.0090,0,0,24635,trunk buffer per macro band row on its own feed two levels above the leaves; no clock pin over 75 ps (67.7 ps worst); skew 35.3 ps; 6900 hold buffers; 16489 um2 of cells with taps at 62.7% of 26301 um2 free

@@ -1,8 +1,12 @@
 name,figure,value
 murdochite_sgs,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs,bench_busy_bank_completion_to_retire_cycles,13
 murdochite_sgs,bench_cmd_ready_after_reset_cycles,14
 murdochite_sgs,bench_completion_to_retire_cycles,7
 murdochite_sgs,bench_cycles,10453
+murdochite_sgs,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs,bench_single_list_subrequests_per_kcycle_256_queued,1828
+murdochite_sgs,bench_single_list_subrequests_per_kcycle_4k,228
 murdochite_sgs,bench_subrequests_per_kcycle,2448
 murdochite_sgs,cell_area_um2,16037.6
 murdochite_sgs,core_area_um2,37261.4
