@@ -19,7 +19,8 @@ EQUIVALENCE_BAD_INVERTER := INVx1_ASAP7_75t_R
 EQUIVALENCE_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 
 EQUIVALENCE_LIBERTY = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
-EQUIVALENCE_JOB = python3 tools/equivalence_job.py --reference $(EQUIVALENCE_BUILD)/reference.v \
+EQUIVALENCE_REFERENCE = $(EQUIVALENCE_BUILD)/reference.v
+EQUIVALENCE_JOB = python3 tools/equivalence_job.py --reference $(EQUIVALENCE_REFERENCE) \
   --netlist $(EQUIVALENCE_NETLIST) --top $(TOP) --liberty $(EQUIVALENCE_LIBERTY) \
   --clock $(EQUIVALENCE_CLOCKS) --constant $(EQUIVALENCE_CONSTANTS) \
   --remove-port $(EQUIVALENCE_REMOVED_PORTS) --remove-cell $(EQUIVALENCE_PHYSICAL_CELLS) \
@@ -63,3 +64,41 @@ equivalence-bad: $(EQUIVALENCE_BUILD)/reference.v $(EQUIVALENCE_NETLIST) $(BUILD
 	  status=$$(cat exit_code); grep 'Verdict' run.log; \
 	  if [ "$$status" != 1 ]; then echo "error: the inverted $(EQUIVALENCE_BAD_NET) gave exit $$status, not 1"; exit 1; fi; \
 	  grep -q '$(EQUIVALENCE_BAD_NET)' report.json || { echo "error: the report does not name $(EQUIVALENCE_BAD_NET)"; exit 1; }
+
+# The strip revision's final netlist against the RTL, and against the frozen netlist of the base, which
+# make synthesizes from the frozen RTL. Each job has a folder of its own under the strip's build.
+STRIP_BASE ?= $(BUILD)
+STRIP_BUILD ?= build/strip
+STRIP_EQUIVALENCE := $(STRIP_BUILD)/equivalence
+
+.PHONY: equivalence-strip equivalence-strip-frozen
+
+# the frozen netlist as a reference, without the scan outputs that only the layout drives
+$(STRIP_EQUIVALENCE)/frozen.v: $(STRIP_BASE)/1_synth.v
+	@mkdir -p $(@D)
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) --threads $(EQUIVALENCE_THREADS) \
+	  --findings $(STRIP_EQUIVALENCE)/frozen_findings.txt -o $@ $< \
+	  > $(STRIP_EQUIVALENCE)/frozen.log 2>&1 || { tail -n 20 $(STRIP_EQUIVALENCE)/frozen.log; exit 1; }
+
+equivalence-strip: EQUIVALENCE_NETLIST = $(STRIP_BUILD)/final.v
+equivalence-strip: EQUIVALENCE_HINTS = $(STRIP_BASE)/synth_stages
+equivalence-strip: $(EQUIVALENCE_BUILD)/reference.v $(STRIP_BUILD)/final.v $(STRIP_BASE)/1_synth.v
+	rm -rf $(STRIP_EQUIVALENCE)/rtl
+	$(EQUIVALENCE_JOB) --work $(STRIP_EQUIVALENCE)/rtl
+	cd "$$(realpath $(STRIP_EQUIVALENCE)/rtl)" && \
+	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
+	  status=$$(cat exit_code); grep 'Verdict' run.log; \
+	  if [ "$$status" != 0 ]; then echo "error: $(EQUIVALENCE_NETLIST) is not proved equal to the RTL (exit $$status)"; exit 1; fi
+
+# registers keep their names from synthesis through the layout, so the job needs no hints
+equivalence-strip-frozen: EQUIVALENCE_REFERENCE = $(STRIP_EQUIVALENCE)/frozen.v
+equivalence-strip-frozen: EQUIVALENCE_NETLIST = $(STRIP_BUILD)/final.v
+equivalence-strip-frozen: EQUIVALENCE_HINTS =
+equivalence-strip-frozen: $(STRIP_EQUIVALENCE)/frozen.v $(STRIP_BUILD)/final.v
+	rm -rf $(STRIP_EQUIVALENCE)/frozen
+	$(EQUIVALENCE_JOB) --work $(STRIP_EQUIVALENCE)/frozen
+	cd "$$(realpath $(STRIP_EQUIVALENCE)/frozen)" && \
+	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
+	  status=$$(cat exit_code); grep 'Verdict' run.log; \
+	  if [ "$$status" != 0 ]; then echo "error: $(EQUIVALENCE_NETLIST) is not proved equal to the frozen netlist (exit $$status)"; exit 1; fi
