@@ -19,7 +19,6 @@ SCAN_STITCH ?= flow/scan_stitch.tcl
 include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
-include ci.mk
 
 # kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -318,3 +317,4 @@ include tools/equivalence.mk
 include strip.mk
 include handoff.mk
 include size.mk
+include ci.mk
