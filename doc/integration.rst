@@ -155,8 +155,9 @@ Strip change
 ------------
 
 In the next stepping the host interface block to the north grows, and the north edge of
-this block moves south by a full-width strip of about 6 um (6% of the core area that the
-macros leave free). Both revisions are delivered.
+this block moves south by a full-width strip of 7.02 um (26 placement rows, 5.87% of the
+core area that the macros and their halos leave free). The die of the later revision is
+222.264 x 164.430 um. Both revisions are delivered.
 
 .. list-table::
    :header-rows: 1
