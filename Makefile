@@ -284,9 +284,24 @@ check_floorplan_bad:
 	cat $(BUILD)/check_floorplan_bad.txt
 	grep -q "west pin cmd_valid .* top tenth" $(BUILD)/check_floorplan_bad.txt
 
-# the routed design: no overflow, router marker or unrouted net, and no negative slack that is not pending
-check_route: $(ROUTE_REPORTS)/timing.txt
-	python3 scripts/check_route.py --summary $(BUILD)/reports/9_route_summary.txt --timing $(ROUTE_REPORTS) \
+# The routed design after the ECO stage: no overflow, router marker or unrouted net, and no negative slack
+# that is not pending. The route stage itself may leave a few picoseconds of hold, which the ECO repairs
+# on the extracted wires (-1.0 ps at one end of scan_in[15] on the layout of commit 2f509fb).
+ECO_REPORTS := $(BUILD)/reports/eco
+
+$(ECO_REPORTS)/timing.txt: $(BUILD)/10_eco.odb flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call timing_reports,10_eco,$(@D))
+
+# overflow and unrouted nets of the route stage, and the router markers of both stages
+$(ECO_REPORTS)/summary.txt: $(BUILD)/10_eco.odb
+	@mkdir -p $(@D)
+	markers=$$(cat $(BUILD)/reports/10_eco_*_drc.rpt 2>/dev/null | grep -c 'violation type' || true); \
+	awk -v eco=$$markers '$$1 == "router_violations" { $$2 += eco } { print }' \
+	  $(BUILD)/reports/9_route_summary.txt > $@
+	cat $@
+
+check_route: $(ECO_REPORTS)/timing.txt $(ECO_REPORTS)/summary.txt
+	python3 scripts/check_route.py --summary $(ECO_REPORTS)/summary.txt --timing $(ECO_REPORTS) \
 	  --modes func shift --corners slow fast --pending signoff/pending --name $(TOP) | tee $(BUILD)/check_route.txt
 
 # the route check must reject router markers, an unrouted net, an overflow and an unlisted setup miss
