@@ -48,7 +48,7 @@ signoff-base-checks: $(BUILD)/final.gds check_floorplan_routed $(FINAL_REPORTS)/
   check_clocks_bad xprop_reset scan_shift equivalence handoff-base
 signoff-strip-checks: $(STRIP_BUILD)/final.gds check-strip-floorplan $(STRIP_FINAL_REPORTS)/timing.txt \
   $(STRIP_FINAL_REPORTS)/clocks.txt compare-pins compare-pins-bad equivalence-strip equivalence-strip-frozen \
-  scan_shift_strip handoff-strip
+  scan_shift_strip handoff-strip ci-early-strip
 
 # Both revisions from the sources: layout to GDS, the strip by its script on the base, each revision's
 # own checks, then the command. A whole run at this size fits the machine's memory with four cores, not
