@@ -13,7 +13,7 @@ STRIP_ENV = STRIP_BASE=$(STRIP_BASE) STRIP_BUILD=$(STRIP_BUILD) STRIP_HEIGHT=$(S
   STRIP_BAND=$(STRIP_BAND)
 
 .PHONY: strip strip-height strip-place strip-route strip-eco strip-finish strip-images strip-route-reports \
-  strip-final-reports check-strip-floorplan check-strip-route compare-pins compare-pins-bad
+  strip-final-reports check-strip-floorplan check-strip-route compare-pins compare-pins-bad strip_picture
 
 strip: $(STRIP_BUILD)/final.gds $(STRIP_BUILD)/images/final.png
 strip-height: $(STRIP_BUILD)/strip_height.txt
@@ -130,3 +130,12 @@ compare-pins-bad:
 	  cat $(STRIP_BUILD)/compare_pins_bad.txt; echo "error: the pin comparison passed a moved east pin"; exit 1; fi
 	cat $(STRIP_BUILD)/compare_pins_bad.txt
 	grep -q "^FAIL east pin ch0_sub_ready moved" $(STRIP_BUILD)/compare_pins_bad.txt
+
+# picture of the strip revision's cells and macros for the README, drawn as the base's
+strip_picture: runs/layout_strip.png
+
+runs/layout_strip.png: $(STRIP_BUILD)/final.odb flow/image.tcl
+	@mkdir -p $(STRIP_BUILD)/images
+	IMAGE_DEF=$(STRIP_BUILD)/final.def IMAGE_PNG=$(STRIP_BUILD)/images/cells.png IMAGE_POWER=0 IMAGE_ROUTING=0 \
+	IMAGE_RESOLUTION=0.1 $(LAYOUT_VIEWER) flow/image.tcl > $(STRIP_LOGS)/image_cells.log 2>&1
+	convert $(STRIP_BUILD)/images/cells.png -resize 800x -colors 128 -strip $@

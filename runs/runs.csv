@@ -9,3 +9,4 @@ route_final,d216e62,eco,0.0286,0.000,0.0078,0,0,24342,routability-driven placeme
 ir_and_outline,4725104,finish,0.0279,0.000,0.0018,0,0,24375,macro M7 straps at 2.7 um and macro M5 at 1.5 um; M8 and M9 at 2.0 um on a 10.8 um pitch; growth 1.19 from the routed area; 16229 um2 of cells with taps at 61.7% of 26301 um2 free; IR drop VDD 1.64% and VSS 1.42% against 3.66% and 3.92%
 clock_slew_limit,a64a480 with the limit added,finish,0.0059,0.000,0.0089,0,0,not kept,clock-path limit of 75 ps in both modes; 35 clock pins over it at the slow corner on one feed with 22 macro buffers; 10431 hold buffers with 6 ps of hold margin
 clock_slew,2f509fb,finish,0.0259,0.000,0.0090,0,0,24635,trunk buffer per macro band row on its own feed two levels above the leaves; no clock pin over 75 ps (67.7 ps worst); skew 35.3 ps; 6900 hold buffers; 16489 um2 of cells with taps at 62.7% of 26301 um2 free
+strip,e20b96d on the base of 2f509fb,finish,0.0245,0.000,0.0090,0,0,not kept,26 rows (7.02 um) off the north edge of the routed base; grid cut at the new edge; cells over an 80 um band pressed south and legalized; 61501 cells moved; 413 hold buffers; 16521 um2 of cells with taps at 66.7% of 24756 um2 free; no pin moved but the north pins

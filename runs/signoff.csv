@@ -21,3 +21,26 @@ murdochite_sgs,setup_slack_ns,0.03007
 murdochite_sgs,synth_cells,101145
 murdochite_sgs,timed_endpoints,79591
 murdochite_sgs,wire_length_um,836078
+murdochite_sgs_strip,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs_strip,bench_busy_bank_completion_to_retire_cycles,13
+murdochite_sgs_strip,bench_cmd_ready_after_reset_cycles,14
+murdochite_sgs_strip,bench_completion_to_retire_cycles,7
+murdochite_sgs_strip,bench_cycles,10453
+murdochite_sgs_strip,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs_strip,bench_single_list_subrequests_per_kcycle_256_queued,1828
+murdochite_sgs_strip,bench_single_list_subrequests_per_kcycle_4k,228
+murdochite_sgs_strip,bench_subrequests_per_kcycle,2448
+murdochite_sgs_strip,cell_area_um2,16335
+murdochite_sgs_strip,core_area_um2,35716.3
+murdochite_sgs_strip,die_area_um2,36546.9
+murdochite_sgs_strip,excepted_endpoints,406
+murdochite_sgs_strip,exceptions,11
+murdochite_sgs_strip,hold_slack_ns,0.008703
+murdochite_sgs_strip,max_delays_ns,0.952
+murdochite_sgs_strip,period_ns,0.952
+murdochite_sgs_strip,power_mw,222.799
+murdochite_sgs_strip,setup_slack_ns,0.02777
+murdochite_sgs_strip,synth_cells,101145
+murdochite_sgs_strip,timed_endpoints,79591
+murdochite_sgs_strip,utilization_pct,65.9835
+murdochite_sgs_strip,wire_length_um,830613
