@@ -16,7 +16,7 @@ HANDOFF_ARC_TOLERANCE := 3
 handoff_run = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -5 $(2); false; }
 
 # a hand-off SDC ($(3)) on a database ($(1)) and its parasitics ($(2)) must read without the sign-off
-# helpers, give the slacks of the mode's own SDC ($(5)) with the same corners loaded, and read at the
+# procedures, give the slacks of the mode's own SDC ($(5)) with the same corners loaded, and read at the
 # fast corner alone; its summaries and logs start with $(4). The arguments are stripped, since a call split
 # over recipe lines gets a space.
 handoff_sdc_check = $(call handoff_sdc_runs,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)))
@@ -57,7 +57,7 @@ $(HANDOFF)/$(1)/$(TOP)_%.spef: $(HANDOFF)/$(1)/work/$(TOP).spef
 $(HANDOFF)/$(1)/$(TOP).gds: $(2)/final.gds $(HANDOFF)/$(1)/work/source.txt
 	cp $$< $$@
 
-# constraints of each mode, written out so that they need none of the sign-off helpers; the port
+# constraints of each mode, written out so that they need none of the sign-off procedures; the port
 # budgets take their reference registers with the slow and fast corners loaded, and the port driver
 # loses the name of the slow library, which a session of another corner lacks
 $(HANDOFF)/$(1)/$(TOP)_%.sdc: $(2)/final.odb $(HANDOFF)/$(1)/work/$(TOP).spef flow/handoff_sdc.tcl flow/settings.tcl \
@@ -148,17 +148,17 @@ check_liberty_arcs_bad:
 	test $$(grep -c "^FAIL fast cmd_valid->clk_core hold fall" $(HANDOFF)/check_liberty_arcs_bad.txt) -eq 1
 	test $$(grep -c "^PASS fast cmd_valid" $(HANDOFF)/check_liberty_arcs_bad.txt) -eq 3
 
-# the SDC check must reject constraints that source the sign-off helpers (the first reading stops),
+# the SDC check must reject constraints that source the sign-off procedures (the first reading stops),
 # that name the slow library (the reading at the fast corner stops) and that hold the clocks alone
 # (the slacks differ); it runs on the base revision's database
 check_handoff_sdc_bad: $(HANDOFF)/base/$(TOP)_func.sdc
 	rm -f $(HANDOFF)/sdc_bad_*
-	for name in helpers slow_driver clocks_only; do \
+	for name in procedures slow_driver clocks_only; do \
 	  if $(call handoff_sdc_check,$(BUILD)/final.odb,$(HANDOFF)/base/work/$(TOP).spef, \
 	    tests/cases/handoff_sdc/$${name}.sdc,$(HANDOFF)/sdc_bad_$${name},$(HANDOFF)/base/work/sdc_func_read.txt); then \
 	  echo "error: the SDC check passed $$name.sdc"; exit 1; fi; done
-	grep "sign-off helper at_mean_arrival" $(HANDOFF)/sdc_bad_helpers_again.log
-	test ! -e $(HANDOFF)/sdc_bad_helpers_again.txt
+	grep "sign-off procedure at_mean_arrival" $(HANDOFF)/sdc_bad_procedures_again.log
+	test ! -e $(HANDOFF)/sdc_bad_procedures_again.txt
 	test -e $(HANDOFF)/sdc_bad_slow_driver_again.txt -a ! -e $(HANDOFF)/sdc_bad_slow_driver_fast.txt
 	test -e $(HANDOFF)/sdc_bad_clocks_only_fast.txt
 

@@ -216,8 +216,8 @@ when the case starts. The protocol models are run by ``make model``.
        5 ps limit). Meeting it took a trunk buffer per band row for the macro clock pins:
        buffers for each pin halfway to a far feed had left 82 to 144 ps at macro pins and
        97 ps on an overloaded feed.
-     - final clock report, every corner and mode (67.7 ps worst, slow corner), sign-off
-       slew and clock checks
+     - final clock report of each revision, every corner and mode (67.7 ps base and 67.6 ps
+       strip worst, slow corner), sign-off slew and clock checks
    * - RL-2
      - The flow's final report gave functional hold at the fast corner as +1.8 ps where
        sign-off read +6.1 ps on the same layout, so closure decisions rested on figures
@@ -228,8 +228,8 @@ when the case starts. The protocol models are run by ``make model``.
        flow's report read +6.3 ps. Per endpoint the router's extraction reads hold from
        4.5 ps worse to 5.2 ps better, which the flow's settings state, and hold repair now
        keeps 6 ps in hand in the tree, route and ECO stages.
-     - comparison of 20,000 hold endpoints on both extractions of one layout, final report
-       against the next whole sign-off run
+     - comparison of 20,000 hold endpoints on both extractions of one layout; on the layout
+       of the release the flow read +9.0 ps and sign-off +8.7 ps
    * - RL-3
      - Two mutants survived: the dispatcher's lane pointer and the tally's completion wait
        count.

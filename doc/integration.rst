@@ -272,7 +272,7 @@ shift SDC, or flat with the netlist and the SPEF.
 
 The SDC files are the block's own constraints as the timer holds them after reading the
 routed database, its parasitics and the mode's constraint file. They need none of the
-sign-off helpers and name no library, so they can be read with any one corner. The port
+sign-off procedures and name no library, so they can be read with any one corner. The port
 budgets count from the clock arrival at one named register of the block, the register
 nearest the mean arrival at the slow and fast corners together. Sign-off, which reads the
 mode's own file with one corner at a time, takes the register nearest the mean at that

@@ -4,9 +4,9 @@ source flow/settings.tcl
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-foreach helper {at_mean_arrival mean_clock_arrival} {
-  if {[info commands $helper] ne ""} {
-    error "$::env(HANDOFF_SDC) brings in the sign-off helper $helper"
+foreach procedure {at_mean_arrival mean_clock_arrival} {
+  if {[info commands $procedure] ne ""} {
+    error "$::env(HANDOFF_SDC) brings in the sign-off procedure $procedure"
   }
 }
 
