@@ -10,3 +10,5 @@ ir_and_outline,4725104,finish,0.0279,0.000,0.0018,0,0,24375,macro M7 straps at 2
 clock_slew_limit,a64a480 with the limit added,finish,0.0059,0.000,0.0089,0,0,not kept,clock-path limit of 75 ps in both modes; 35 clock pins over it at the slow corner on one feed with 22 macro buffers; 10431 hold buffers with 6 ps of hold margin
 clock_slew,2f509fb,finish,0.0259,0.000,0.0090,0,0,24635,trunk buffer per macro band row on its own feed two levels above the leaves; no clock pin over 75 ps (67.7 ps worst); skew 35.3 ps; 6900 hold buffers; 16489 um2 of cells with taps at 62.7% of 26301 um2 free
 strip,e20b96d on the base of 2f509fb,finish,0.0245,0.000,0.0090,0,0,not kept,26 rows (7.02 um) off the north edge of the routed base; grid cut at the new edge; cells over an 80 um band pressed south and legalized; 61501 cells moved; 413 hold buffers; 16521 um2 of cells with taps at 66.7% of 24756 um2 free; no pin moved but the north pins
+release_base,d1b6bb8 (flow of 2f509fb),signoff,0.0298,0.000,0.0087,0,0,24635,SIGNOFF PASS with --release; 29 checks; IR drop 1.55%; 117371 placed cells
+release_strip,f49487d (strip script of e20b96d),signoff,0.0278,0.000,0.0087,0,0,not kept,SIGNOFF PASS with --release; 30 checks; frozen logic ports and pin order unchanged; IR drop 1.55%; 117788 placed cells; utilization 65.98% without taps
