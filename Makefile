@@ -332,4 +332,5 @@ include tools/equivalence.mk
 include strip.mk
 include handoff.mk
 include size.mk
+include eco.mk
 include ci.mk
