@@ -102,3 +102,61 @@ equivalence-strip-frozen: $(STRIP_EQUIVALENCE)/frozen.v $(STRIP_BUILD)/final.v
 	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
 	  status=$$(cat exit_code); grep 'Verdict' run.log; \
 	  if [ "$$status" != 0 ]; then echo "error: $(EQUIVALENCE_NETLIST) is not proved equal to the frozen netlist (exit $$status)"; exit 1; fi
+
+# Release 1.1: the patched netlists against the 1.1 RTL of the patched copy. The patch check's netlist
+# is the 1.0 layout with the patch alone, before any layout work; the final netlists are the ECO's.
+# The 1.0 final netlist must fail against the 1.1 RTL. The hints come from the 1.1 synthesis, whose
+# stages name the new logic; with the 1.0 stages the search took five times as long.
+ECO_BUILD ?= build/eco1
+ECO_EQUIVALENCE := $(ECO_BUILD)/equivalence
+ECO_EQUIVALENCE_HINTS := $(ECO_BUILD)/synth/synth_stages
+
+.PHONY: equivalence-eco1-patch-base equivalence-eco1-patch-strip equivalence-eco1-base equivalence-eco1-strip \
+  equivalence-eco1-bad
+
+$(ECO_EQUIVALENCE)/reference.v: $(ECO_BUILD)/src/applied.txt
+	@mkdir -p $(@D)
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) --threads $(EQUIVALENCE_THREADS) \
+	  --findings $(ECO_EQUIVALENCE)/reference_findings.txt -o $@ $$(cat $(ECO_BUILD)/src/files_root.f) \
+	  > $(ECO_EQUIVALENCE)/reference.log 2>&1 || { tail -n 20 $(ECO_EQUIVALENCE)/reference.log; exit 1; }
+
+# one job: $(1) its folder under the 1.1 build, $(2) the exit code that passes, $(3) what a pass means
+define eco_equivalence_job
+	rm -rf $(ECO_EQUIVALENCE)/$(1)
+	$(EQUIVALENCE_JOB) --work $(ECO_EQUIVALENCE)/$(1)
+	cd "$$(realpath $(ECO_EQUIVALENCE)/$(1))" && \
+	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
+	  status=$$(cat exit_code); grep 'Verdict' run.log; \
+	  if [ "$$status" != $(2) ]; then echo "error: $(EQUIVALENCE_NETLIST) against the 1.1 RTL gave exit $$status, not $(2) ($(3))"; exit 1; fi
+endef
+
+equivalence-eco1-patch-base: EQUIVALENCE_REFERENCE = $(ECO_EQUIVALENCE)/reference.v
+equivalence-eco1-patch-base: EQUIVALENCE_HINTS = $(ECO_EQUIVALENCE_HINTS)
+equivalence-eco1-patch-base: EQUIVALENCE_NETLIST = $(ECO_BUILD)/base/patch_check/patched.v
+equivalence-eco1-patch-base: $(ECO_EQUIVALENCE)/reference.v $(ECO_BUILD)/base/patch_check/slack.txt $(ECO_BUILD)/synth/1_synth.v
+	$(call eco_equivalence_job,patch_base,0,equal)
+
+equivalence-eco1-patch-strip: EQUIVALENCE_REFERENCE = $(ECO_EQUIVALENCE)/reference.v
+equivalence-eco1-patch-strip: EQUIVALENCE_HINTS = $(ECO_EQUIVALENCE_HINTS)
+equivalence-eco1-patch-strip: EQUIVALENCE_NETLIST = $(ECO_BUILD)/strip/patch_check/patched.v
+equivalence-eco1-patch-strip: $(ECO_EQUIVALENCE)/reference.v $(ECO_BUILD)/strip/patch_check/slack.txt $(ECO_BUILD)/synth/1_synth.v
+	$(call eco_equivalence_job,patch_strip,0,equal)
+
+equivalence-eco1-base: EQUIVALENCE_REFERENCE = $(ECO_EQUIVALENCE)/reference.v
+equivalence-eco1-base: EQUIVALENCE_HINTS = $(ECO_EQUIVALENCE_HINTS)
+equivalence-eco1-base: EQUIVALENCE_NETLIST = $(ECO_BUILD)/base/final.v
+equivalence-eco1-base: $(ECO_EQUIVALENCE)/reference.v $(ECO_BUILD)/base/final.v $(ECO_BUILD)/synth/1_synth.v
+	$(call eco_equivalence_job,base,0,equal)
+
+equivalence-eco1-strip: EQUIVALENCE_REFERENCE = $(ECO_EQUIVALENCE)/reference.v
+equivalence-eco1-strip: EQUIVALENCE_HINTS = $(ECO_EQUIVALENCE_HINTS)
+equivalence-eco1-strip: EQUIVALENCE_NETLIST = $(ECO_BUILD)/strip/final.v
+equivalence-eco1-strip: $(ECO_EQUIVALENCE)/reference.v $(ECO_BUILD)/strip/final.v $(ECO_BUILD)/synth/1_synth.v
+	$(call eco_equivalence_job,strip,0,equal)
+
+equivalence-eco1-bad: EQUIVALENCE_REFERENCE = $(ECO_EQUIVALENCE)/reference.v
+equivalence-eco1-bad: EQUIVALENCE_HINTS = $(ECO_EQUIVALENCE_HINTS)
+equivalence-eco1-bad: EQUIVALENCE_NETLIST = $(BUILD)/final.v
+equivalence-eco1-bad: $(ECO_EQUIVALENCE)/reference.v $(BUILD)/final.v $(ECO_BUILD)/synth/1_synth.v
+	$(call eco_equivalence_job,bad,1,not equal)
