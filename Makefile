@@ -324,7 +324,7 @@ check_clocks_bad: $(BUILD)/9_route.odb
 	grep -q "^FAIL clk_core func typical: slew" $(BUILD)/reports/bad/clocks.txt
 
 ci: check_floorplan check_floorplan_bad check_route check_route_bad $(ROUTE_REPORTS)/clocks.txt check_clocks_bad \
-  check_lef_pins_bad check_liberty_arcs_bad size_table_bad
+  check_lef_pins_bad check_liberty_arcs_bad size_table_bad strip-guard-pin-bad strip-guard-macro-bad
 
 clean:
 	rm -rf $(BUILD)

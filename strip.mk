@@ -139,3 +139,37 @@ runs/layout_strip.png: $(STRIP_BUILD)/final.odb flow/image.tcl
 	IMAGE_DEF=$(STRIP_BUILD)/final.def IMAGE_PNG=$(STRIP_BUILD)/images/cells.png IMAGE_POWER=0 IMAGE_ROUTING=0 \
 	IMAGE_RESOLUTION=0.1 $(LAYOUT_VIEWER) flow/image.tcl > $(STRIP_LOGS)/image_cells.log 2>&1
 	convert $(STRIP_BUILD)/images/cells.png -resize 800x -colors 128 -strip $@
+
+# the strip script must stop on a west pin in the top tenth of the shrunk edge and on a macro in the strip
+STRIP_GUARDS ?= $(STRIP_BUILD)/guards
+.PHONY: strip-guard-pin-bad strip-guard-macro-bad
+
+strip-guard-pin-bad:
+	rm -rf $(STRIP_GUARDS)/pin
+	@mkdir -p $(STRIP_GUARDS)/pin
+	if STRIP_BASE_DEF=tests/cases/strip_guard_pin.def STRIP_HEIGHT=$(STRIP_GUARDS)/pin/strip_height.txt \
+	  $(LAYOUT_PYTHON) flow/strip_height.py > $(STRIP_GUARDS)/pin/strip_height.log 2>&1; then \
+	  tail -2 $(STRIP_GUARDS)/pin/strip_height.log; \
+	  echo "error: the strip height script passed a west pin in the top tenth of the shrunk edge"; exit 1; fi
+	grep -x "error: west or east pin cmd_valid at 147.808 um lies above 145.314 um, the top tenth of the shrunk edge" \
+	  $(STRIP_GUARDS)/pin/strip_height.log \
+	  || { tail -5 $(STRIP_GUARDS)/pin/strip_height.log; \
+	  echo "error: the strip height script stopped for another reason"; exit 1; }
+
+# The base database is written from a DEF that holds only the outline, two rows and the macro. The
+# script reads the base's parasitics and constraints before it reaches the guard, so it gets a SPEF
+# of the clock net alone and a clock without paths.
+strip-guard-macro-bad:
+	rm -rf $(STRIP_GUARDS)/macro
+	@mkdir -p $(STRIP_GUARDS)/macro
+	STRIP_GUARD_DEF=tests/cases/strip_guard_macro.def STRIP_BASE=$(STRIP_GUARDS)/macro \
+	  $(LAYOUT) tests/cases/strip_guard_macro_db.tcl > $(STRIP_GUARDS)/macro/base.log 2>&1 \
+	  || { tail -5 $(STRIP_GUARDS)/macro/base.log; exit 1; }
+	cp tests/cases/strip_guard_macro.spef $(STRIP_GUARDS)/macro/10_eco.spef
+	if STRIP_BASE=$(STRIP_GUARDS)/macro STRIP_BUILD=$(STRIP_GUARDS)/macro \
+	  STRIP_HEIGHT=tests/cases/strip_guard_macro_height.txt STRIP_BAND=$(STRIP_BAND) \
+	  FUNC_SDC=tests/cases/strip_guard_macro.sdc CORNERS=slow \
+	  $(LAYOUT) flow/strip.tcl > $(STRIP_GUARDS)/macro/strip.log 2>&1; then \
+	  tail -5 $(STRIP_GUARDS)/macro/strip.log; echo "error: the strip script passed a macro in the strip"; exit 1; fi
+	grep -F 'strip: macro g_channel\[7\].u_queue.u_ram.u_macro reaches into the strip' $(STRIP_GUARDS)/macro/strip.log \
+	  || { tail -5 $(STRIP_GUARDS)/macro/strip.log; echo "error: the strip script stopped for another reason"; exit 1; }
