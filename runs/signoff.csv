@@ -8,19 +8,19 @@ murdochite_sgs,bench_single_list_subrequests_per_kcycle_256,3601
 murdochite_sgs,bench_single_list_subrequests_per_kcycle_256_queued,1828
 murdochite_sgs,bench_single_list_subrequests_per_kcycle_4k,228
 murdochite_sgs,bench_subrequests_per_kcycle,2448
-murdochite_sgs,cell_area_um2,16037.6
+murdochite_sgs,cell_area_um2,16297.7
 murdochite_sgs,core_area_um2,37261.4
 murdochite_sgs,die_area_um2,38107.2
 murdochite_sgs,excepted_endpoints,406
 murdochite_sgs,exceptions,11
-murdochite_sgs,hold_slack_ns,0.006059
+murdochite_sgs,hold_slack_ns,0.008697
 murdochite_sgs,max_delays_ns,0.952
 murdochite_sgs,period_ns,0.952
-murdochite_sgs,power_mw,222.908
-murdochite_sgs,setup_slack_ns,0.03007
+murdochite_sgs,power_mw,222.798
+murdochite_sgs,setup_slack_ns,0.029765
 murdochite_sgs,synth_cells,101145
 murdochite_sgs,timed_endpoints,79591
-murdochite_sgs,wire_length_um,836078
+murdochite_sgs,wire_length_um,839580
 murdochite_sgs_strip,bench_aligned_subrequests_per_kcycle,4000
 murdochite_sgs_strip,bench_busy_bank_completion_to_retire_cycles,13
 murdochite_sgs_strip,bench_cmd_ready_after_reset_cycles,14
