@@ -333,4 +333,5 @@ include strip.mk
 include handoff.mk
 include size.mk
 include eco.mk
+include eco_layout.mk
 include ci.mk

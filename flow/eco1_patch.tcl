@@ -11,6 +11,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set patch_prefix eco1_patch
+set net_prefix eco1_net
 
 # nets of the patch point file: "signal <tab> ... <tab> equal: nets <tab> complement: nets"
 set patch_points [open $::env(ECO1_PATCH_POINT)]
@@ -133,12 +134,12 @@ foreach iterm [$next_first getITerms] {
 if {$driver eq ""} {
   error "eco1 patch: [$next_first getName] has no driver"
 }
-set old_term [odb::dbNet_create $block ${patch_prefix}_next_first_1_0]
+set old_term [odb::dbNet_create $block ${net_prefix}_next_first_1_0]
 $driver disconnect
 $driver connect $old_term
 
 # no slot ahead of the current list
-set none_ahead [odb::dbNet_create $block ${patch_prefix}_none_ahead]
+set none_ahead [odb::dbNet_create $block ${net_prefix}_none_ahead]
 patch_cell $block ${patch_prefix}_none_ahead AND4x1_ASAP7_75t_R \
   [list A [lindex $slot_free_nets 0] B [lindex $slot_free_nets 1] C [lindex $slot_free_nets 2] D [lindex $slot_free_nets 3]] \
   [list Y $none_ahead]
@@ -146,15 +147,15 @@ patch_cell $block ${patch_prefix}_none_ahead AND4x1_ASAP7_75t_R \
 # classifier active with less than 64 KB left
 set quarter_nets {}
 foreach quarter {0 1 2 3} {
-  set net [odb::dbNet_create $block ${patch_prefix}_remain_low_$quarter]
+  set net [odb::dbNet_create $block ${net_prefix}_remain_low_$quarter]
   set bits [lrange $remain_low_nets [expr {4 * $quarter}] [expr {4 * $quarter + 3}]]
   patch_cell $block ${patch_prefix}_remain_low_$quarter AND4x1_ASAP7_75t_R \
     [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] D [lindex $bits 3]] [list Y $net]
   lappend quarter_nets $net
 }
-set active [odb::dbNet_create $block ${patch_prefix}_active]
+set active [odb::dbNet_create $block ${net_prefix}_active]
 patch_cell $block ${patch_prefix}_active INVx1_ASAP7_75t_R [list A $active_low] [list Y $active]
-set tail [odb::dbNet_create $block ${patch_prefix}_tail]
+set tail [odb::dbNet_create $block ${net_prefix}_tail]
 patch_cell $block ${patch_prefix}_tail AND5x1_ASAP7_75t_R \
   [list A [lindex $quarter_nets 0] B [lindex $quarter_nets 1] C [lindex $quarter_nets 2] D [lindex $quarter_nets 3] E $active] \
   [list Y $tail]
