@@ -10,6 +10,13 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/ci/function
 
+# the bench of release 1.1 on its logic, and on the 1.0 logic, where the 192-cycle case must fail; its
+# coverage and mutants run in make signoff, to keep CI near its 30 minutes
+.PHONY: ci-function-eco1
+ci-function-eco1: $(ECO_BUILD)/src/applied.txt eco1-reason
+	signoff run signoff/murdochite_sgs_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/ci/function_eco1
+
 # constraints and taps on the placed layout
 ci-early: $(BUILD)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/7_place.def \
@@ -50,16 +57,41 @@ signoff-strip-checks: $(STRIP_BUILD)/final.gds check-strip-floorplan $(STRIP_FIN
   $(STRIP_FINAL_REPORTS)/clocks.txt compare-pins compare-pins-bad equivalence-strip equivalence-strip-frozen \
   scan_shift_strip handoff-strip ci-early-strip
 
-# Both revisions from the sources: layout to GDS, the strip by its script on the base, each revision's
-# own checks, then the command. A whole run at this size fits the machine's memory with four cores, not
-# with eight. make release applies the release bars.
+# Both revisions of both releases from the sources: layout to GDS, the strip by its script on the base,
+# the 1.1 ECO on each 1.0 layout, each revision's own checks, then the command. A whole run at this size
+# fits the machine's memory with four cores, not with eight, so the runs go one after another. make
+# release applies the release bars.
+ECO1_SIGNOFF_CONFIG := signoff/murdochite_sgs_eco1.toml
+ECO1_STRIP_SIGNOFF_CONFIG := signoff/murdochite_sgs_strip_eco1.toml
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-eco1-base signoff-eco1-strip signoff-eco1-base-checks \
+  signoff-eco1-strip-checks release-1.0 release-1.1
+
 signoff-base: signoff-base-checks
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs $(SIGNOFF_FLAGS)
 
 signoff-strip: signoff-strip-checks
 	signoff run $(STRIP_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_strip $(SIGNOFF_FLAGS)
 
-signoff: signoff-base signoff-strip
+# release 1.1: the bench on both logics, the patch alone, the ECO's layouts and their checks
+signoff-eco1-base-checks: eco1-bench eco1-reason eco1-xprop-reset eco1-patch-check $(ECO_BUILD)/base/final.gds \
+  $(ECO1_CHECKS_base) eco1-bad equivalence-eco1-base handoff-base_1.1
+signoff-eco1-strip-checks: $(ECO_BUILD)/strip/final.gds $(ECO1_CHECKS_strip) eco1-compare-pins \
+  equivalence-eco1-strip handoff-strip_1.1
+
+signoff-eco1-base: signoff-eco1-base-checks
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_eco1 $(SIGNOFF_FLAGS)
+
+signoff-eco1-strip: signoff-eco1-strip-checks
+	signoff run $(ECO1_STRIP_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_strip_eco1 $(SIGNOFF_FLAGS)
+
+signoff-1.0: signoff-base signoff-strip
+signoff-1.1: signoff-eco1-base signoff-eco1-strip
+signoff: signoff-1.0 signoff-1.1
 
 release: SIGNOFF_FLAGS = --release
-release: signoff-base signoff-strip
+release: signoff-1.0 signoff-1.1
+release-1.0: SIGNOFF_FLAGS = --release
+release-1.0: signoff-1.0
+release-1.1: SIGNOFF_FLAGS = --release
+release-1.1: signoff-1.1

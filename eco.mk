@@ -113,3 +113,10 @@ $(ECO_BUILD)/strip/patch_check/slack.txt: $(ECO_BUILD)/strip/patch_point.txt $(S
 	cat $@
 
 eco1-patch-check: equivalence-eco1-patch-base equivalence-eco1-patch-strip equivalence-eco1-bad
+
+# hand-off views of both 1.1 revisions, beside the 1.0 ones
+.PHONY: handoff-1.1
+$(eval $(call handoff_revision,base_1.1,$(ECO_BUILD)/base))
+$(eval $(call handoff_revision,strip_1.1,$(ECO_BUILD)/strip))
+handoff-1.1: handoff-base_1.1 handoff-strip_1.1
+handoff: handoff-1.1
