@@ -4,7 +4,9 @@ Murdochite-SGS design review
 The plan was reviewed twice against the requirements by reviewers who had no part in it
 (rows DR and SR). Rows LF are faults of the reviewed plan that were found later, in
 simulation and in timing. Rows RL come from a reading of the landed layout scripts,
-constraints and run records, and each ends with its resolution. Each row gives a case that failed, its severity, the fix now in
+constraints and run records, and each ends with its resolution. Rows ER are the review of the
+release 1.1 plan (the read-ahead change as an ECO with spare cells), and rows RR come from a
+reading of release 1.0 before it. Each row gives a case that failed, its severity, the fix now in
 the specification, and the testbench run (``+test=NAME``) with the cases that cover it, or
 the flow run. A case is named by its label, which the testbench prints as a ``CASE`` line
 when the case starts. The protocol models are run by ``make model``.
@@ -275,3 +277,92 @@ when the case starts. The protocol models are run by ``make model``.
      - minor
      - Fixed. The goals are named as the specification's.
      - none needed
+   * - ER-1
+     - Spares at 0.5% of the cell area (83 um2) take the strip revision from 66.74% to
+       67.07% by the floorplan check, outside its range of 65 to 67%.
+     - serious
+     - The spare set is sized from the strip's headroom: 36 groups, 486 cells, 56.95 um2,
+       57.72 um2 with the patch. The floorplan check reads 62.91% on the base and 66.97% on
+       the strip, within range.
+     - floorplan check of both 1.1 layouts
+   * - ER-2
+     - The 1.0 netlist keeps register names only, so next_first and ahead_count cannot be
+       found by name, and copying the changed registers' fan-in cones would take some 300
+       fetch registers' cones.
+     - serious
+     - The nets equal to next_first and the complements of the four slot_ahead terms are
+       found by evaluating the netlist's cones from the register values of an RTL run
+       (``scripts/patch_point.py``), the registers by name. Eight cells redefine next_first on
+       its existing net. The 1.0 layouts with the patch alone are proved equal to the 1.1
+       RTL before any layout work, and the 1.0 netlist is proved unequal to it. The path
+       through next_first keeps 58.5 ps of setup at the slow corner on the 1.0 parasitics,
+       against 94.8 ps before.
+     - ``make eco1-patch-check``; equivalence of both final 1.1 netlists
+   * - ER-3
+     - Placing spares changes the base layers, so a 1.1 of spares and a metal-only change
+       would need a full mask set anyway, while a metal-only rule takes sizing and buffering
+       from the one path that changes.
+     - serious
+     - Release 1.1 is one ordinary ECO on the routed 1.0 layouts: patch cells placed with
+       every 1.0 cell locked, spares placed in the same run, repair only on the changed nets.
+       The [frozen] table holds placement, ports, pins, pin order, outline and the M8 and M9
+       layers.
+     - frozen check of each 1.1 revision against its 1.0 final DEF
+   * - ER-4
+     - Spare scan flops off the chains fail the floorplan check's count of flops on no chain,
+       and a spare flop used later would be an untested functional flop.
+     - minor
+     - The 18 spare flops are clocked from the nearest ungated clk_core leaf and stitched
+       into the nearest chain that keeps the core chains within one flop of each other; the
+       chain count stays 16.
+     - scan shift through every chain of both 1.1 layouts, floorplan check
+   * - ER-5
+     - The fallback rule (a second slot only while the current reader has no burst left to
+       issue) depends on what the reader cannot know before the list's last beat.
+     - minor
+     - Dropped. The planned one-slot rule was measured first and gave 2,249 on the workload,
+       below 2,400, because the current reader issues bursts past its list's end into the
+       slots the younger reader no longer takes (289 bursts read for 192). The rule of 1.1
+       gives the second slot while the classifier's command has less than 64 KB left, which
+       the fetch unit holds: workload 2,796, queued 2,742 and 1,882, aligned 4,000.
+     - workload, aligned and single_list runs on both logics; run record "Release 1.1
+       read-ahead rule"
+   * - ER-6
+     - The frozen kinds compare cells only, while the router also moves neighbouring wires
+       and clock trunks, and the 1.0 layouts keep only 8.7 ps of hold slack.
+     - minor
+     - The [frozen] table also holds the M8 and M9 layers. The ECO counts the nets it
+       rerouted against the nets it changed: 179 for 147 on the base and 216 for 152 on the
+       strip, the rest being neighbours that the router moved. Whole sign-off runs judge
+       hold on both revisions.
+     - ECO net report of each revision, frozen check figures, whole runs of both 1.1
+       revisions
+   * - RR-1
+     - ``make signoff`` from a clean checkout with an empty build folder was run only by a
+       reader of release 1.0, not by the project, so the records did not show it.
+     - minor
+     - Open for release 1.1: ``make signoff`` now builds and signs off both releases, and
+       its one run from a clean checkout is to be recorded in the run records.
+     - ``make signoff`` from a clean checkout
+   * - RR-2
+     - The strip script's guards (a macro reaching into the strip, a west or east pin in the
+       top tenth of the new edge) had never been seen to fail.
+     - minor
+     - Fixed. Each guard has a bad input under ``tests/cases/strip_guard_*`` and a target that
+       passes only when the guard stops the script with its own message.
+     - ``make strip-guard-pin-bad strip-guard-macro-bad`` (in CI)
+   * - RR-3
+     - The record of the base kept the non-bench figures of the second whole run, not the
+       release run's.
+     - minor
+     - Fixed. A recording run on the released layout renewed them (setup +29.8 ps, hold
+       +8.7 ps, power 222.8 mW, cell area 16,297.7 um2).
+     - recording run of the base with every figure-bearing check
+   * - RR-4
+     - The base's ECO stage repairs setup without restriction and may rebuild logic.
+     - minor
+     - The 1.1 ECO sizes and buffers only the changed nets, with every other instance and
+       net dont_touch during its repair, as the specification states where it describes the
+       ECO. The 1.0 ECO stage is frozen with 1.0 and stays as it is.
+     - ECO report of both 1.1 revisions (18 and 26 nets changed by the repair)
+

@@ -329,3 +329,221 @@ and are estimates.
 The views of the two revisions differ only in the outline, the north pins and the
 placement inside, so the chip team can swap one for the other. Whether each revision is
 signed off, and any misses that remain, are stated in the README and in the run records.
+
+Release 1.1
+-----------
+
+Release 1.1 changes how the list fetch shares its element buffer between the current list
+and the next command's list, and adds spare cells for later changes in metal. Each revision
+was made from its final 1.0 layout by one ECO script. Every 1.0 cell was locked in place,
+eight patch cells (``eco1_patch_*``) and the spare cells were placed in free sites, the nets
+they touch were routed again, and fill was placed in the gaps that remained. The base layers
+therefore change, and release 1.1 needs a full mask set. The spare cells are there so that
+later changes can be made in metal alone.
+
+Ports and timing
+~~~~~~~~~~~~~~~~
+
+The ports, pins, outline and timing budgets of the block do not change. The sign-off
+configuration of each 1.1 revision holds its placement, ports, pins, pin order, outline and
+the M8 and M9 layers to the final 1.0 layout of the same revision; fill cells are not part of
+that comparison.
+What a peer sees change is the order of the list reads and the sustained rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - ports, pins and their layers, outline, supply straps
+     - the same
+   * - clocks, resets, port budgets, constraints of both modes
+     - the same
+   * - registers
+     - the same
+   * - list reads on the AXI4 read master
+     - the same protocol rules, but the next command's list takes fewer buffer slots, so
+       the order and number of list bursts change, as given in "List read-ahead" of the
+       interface specification
+   * - sustained subrequest rates
+     - higher for long lists with a command queued and on the workload, as given in
+       "Subrequest rate" of the interface specification
+   * - scan chains
+     - the same 16 chains and ports, with the 18 spare flops added to the clk_core chains
+       (at most 1,220 flops a chain)
+
+The netlist holds the spare cells with their outputs unconnected. A chip-level check for
+floating outputs will list them, and their instance names all begin with ``spare_``.
+
+Spare cells
+~~~~~~~~~~~
+
+Each revision holds 36 groups of spare cells, 486 cells with 56.95 um2 in all. Every group
+holds one of each gate in the table below and one TIELOx1, and the even-numbered groups also
+hold one scan flop. The gates come at a small and a medium drive where the kit has both
+outside its fractional cells, which the flow does not use. AOI22 and OAI22 exist only at x1,
+and the smallest buffer is BUFx2. Every spare cell is of the regular threshold flavour
+(``_ASAP7_75t_R``). ``make eco1-base`` and ``make eco1-strip`` write the counts to
+``spare_cells.txt`` and the groups to ``spares.tsv`` under ``build/eco1/<revision>/``.
+
+=========  =========  =====  ==========
+Cell       Function   Cells  Area (um2)
+=========  =========  =====  ==========
+INVx1      inverter   36     1.575
+INVx2      inverter   36     2.100
+BUFx2      buffer     36     2.624
+BUFx3      buffer     36     3.149
+NAND2x1    NAND2      36     3.149
+NAND2x2    NAND2      36     5.249
+NOR2x1     NOR2       36     3.149
+NOR2x2     NOR2       36     5.249
+AOI22x1    AOI22      36     5.249
+OAI22x1    OAI22      36     5.249
+XOR2x1     XOR2       36     6.299
+XOR2x2     XOR2       36     5.774
+SDFHx1     scan flop  18     6.561
+TIELOx1    tie low    36     1.575
+total                 486    56.949
+=========  =========  =====  ==========
+
+Groups 0 to 23 lie on a grid of six columns and four rows over the core, numbered by row
+from the south and by column from the west. Groups 24 to 27 lie among the registers of the
+fetch unit, 28 to 31 among those of the dispatcher and 32 to 35 among those of the retire
+unit, because later fixes are most likely to touch these units. The four points of a unit
+sit at the quartiles of the places of its registers. A point that falls in a macro halo or a
+placement blockage moves to the nearest free point, so some groups lie off their grid
+column. The table gives each point in the base revision, in um from the lower left corner of
+the die as in the LEF. The cells of a group were set down side by side from that point and
+legalized in the free sites around it, and the final DEF gives the place of each cell.
+
+=====  =======  =======  ====================  ==========
+Group  x (um)   y (um)   Placed by             Spare flop
+=====  =======  =======  ====================  ==========
+0      17.922   22.241   grid row 0, column 0  chain 3
+1      56.106   22.241   grid row 0, column 1
+2      92.790   22.241   grid row 0, column 2  chain 7
+3      125.474  22.241   grid row 0, column 3
+4      156.158  22.241   grid row 0, column 4  chain 13
+5      210.342  22.241   grid row 0, column 5
+6      17.922   64.564   grid row 1, column 0  chain 3
+7      56.106   64.564   grid row 1, column 1
+8      92.790   64.564   grid row 1, column 2  chain 7
+9      125.474  64.564   grid row 1, column 3
+10     156.158  64.564   grid row 1, column 4  chain 11
+11     210.342  64.564   grid row 1, column 5
+12     19.422   106.886  grid row 2, column 0  chain 2
+13     56.106   106.886  grid row 2, column 1
+14     92.790   106.886  grid row 2, column 2  chain 9
+15     125.474  106.886  grid row 2, column 3
+16     156.158  106.886  grid row 2, column 4  chain 11
+17     210.342  106.886  grid row 2, column 5
+18     19.422   149.209  grid row 3, column 0  chain 4
+19     56.106   149.209  grid row 3, column 1
+20     92.790   149.209  grid row 3, column 2  chain 6
+21     129.474  149.209  grid row 3, column 3
+22     166.158  149.209  grid row 3, column 4  chain 12
+23     202.842  149.209  grid row 3, column 5
+24     10.692   28.350   fetch                 chain 1
+25     51.570   28.350   fetch
+26     10.692   89.370   fetch                 chain 1
+27     51.570   89.370   fetch
+28     64.044   46.440   dispatch              chain 5
+29     69.984   46.440   dispatch
+30     64.044   62.910   dispatch              chain 5
+31     69.984   62.910   dispatch
+32     5.616    10.260   retire                chain 0
+33     17.334   10.260   retire
+34     5.616    148.230  retire                chain 0
+35     17.334   148.230  retire
+=====  =======  =======  ====================  ==========
+
+The strip revision has the same groups, but its grid divides the shorter core (162.27 um
+against 169.29 um), so the grid rows lie at 21.364, 61.931, 102.499 and 143.066 um. Groups
+21 to 23 then fall on macros of the top row. Group 21 moves west to x = 125.474 um, and
+groups 22 and 23 move north to y = 149.066 um. The strip script moved some retire registers
+south, so group 32 lies at x = 5.670 um and group 34 at y = 143.100 um. The flop of group 20
+is stitched into chain 8 instead of chain 6.
+
+Ties and spare flops
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied low by the TIELOx1 of its group, through the net
+``spare_NN_low`` (NN is the group number), and every gate output is left open. The gates,
+the tie cells and the tie nets are dont_touch in the database, so that repair leaves them as
+they are. The spare flops are not, because a dont_touch flop stops the clock tree tools.
+
+Each spare flop (``spare_NN_flop``, an SDFHx1) has its D pin tied low through the tie net of
+its group, so in functional mode it loads 0 on every clock. Its clock comes from the nearest
+ungated leaf net of the clk_core tree, a leaf that drives only scan flops and is reached
+from clk_core through the clock mux and buffers without a clock gate. The flop joins the
+nearest clk_core chain that keeps the 15 chains within one flop of each other. It is placed
+in the chain ahead of that chain's nearest flop, whose scan input it takes over, and it
+shares that flop's scan enable net. Its QN output drives that flop's SI through
+``spare_NN_scan``. All spare flops are on clk_core, so there is no spare flop for the
+register block on hclk.
+
+The chain lengths are read from ``scan_chains.tsv``, which ``make eco1-base`` and
+``make eco1-strip`` write. In the strip revision chain 6 holds 1,219 flops and chain 8
+holds 1,220, and the other chains are as in the base. The 16 chains hold 18,506 flops.
+
+=====  ========  ========  =================  ========
+Chain  Clock     1.0       Spare flops        1.1
+=====  ========  ========  =================  ========
+0      clk_core  1,218     2 (groups 32, 34)  1,220
+1      clk_core  1,218     2 (groups 24, 26)  1,220
+2      clk_core  1,219     1 (group 12)       1,220
+3      clk_core  1,218     2 (groups 0, 6)    1,220
+4      clk_core  1,219     1 (group 18)       1,220
+5      clk_core  1,218     2 (groups 28, 30)  1,220
+6      clk_core  1,219     1 (group 20)       1,220
+7      clk_core  1,218     2 (groups 2, 8)    1,220
+8      clk_core  1,219     0                  1,219
+9      clk_core  1,218     1 (group 14)       1,219
+10     clk_core  1,219     0                  1,219
+11     clk_core  1,218     2 (groups 10, 16)  1,220
+12     clk_core  1,219     1 (group 22)       1,220
+13     clk_core  1,218     1 (group 4)        1,219
+14     clk_core  1,219     0                  1,219
+15     hclk      211       0                  211
+=====  ========  ========  =================  ========
+
+Later changes in metal
+~~~~~~~~~~~~~~~~~~~~~~
+
+A later change is made on the 1.1 database of each revision, with every cell locked,
+including the unused spares and the fill. Only the signal wires on M2 to M7 and the vias
+down to the cell pins change. The cells, the power grid and the M8 and M9 straps stay as
+they are.
+
+1. A group near the logic to be changed is chosen from ``spares.tsv`` or from the cell
+   places in the final DEF.
+2. Each input of a spare gate that is used is cut from ``spare_NN_low`` and connected to its
+   new driver. An input that the new function does not need stays tied low.
+3. Each load that changes is cut from its old driver and connected to the spare output. A
+   spare of drive x1 or x2 can take only a few loads. A net with many loads keeps its
+   buffer tree, and the new logic drives the root of that tree, as the read-ahead patch of
+   release 1.1 does on the existing ``next_first`` net.
+4. A spare flop that is used takes its new function on D, through spare gates where it needs
+   an enable, since its clock is ungated. It has only the QN output, so a true output needs
+   a spare inverter. The flop should stay in its chain, so that the scan still tests it.
+   Then its SI, SE and QN connections stay, and QN also drives the new loads. A flop that
+   is taken out of its chain must have its predecessor's net joined again to the next
+   flop's SI, and its own SI and SE tied low, and it is then a functional flop that the scan
+   does not reach.
+
+After every such change the chain table (``scan_chains.tsv``) must be written again from the
+netlist, and the scan shift run through every chain must be repeated. The equivalence proof
+against the changed RTL, timing in both modes at every corner, and the checks of the routing
+are repeated as for release 1.1. Such a change moves no cell, so its frozen check can hold
+every cell of the 1.1 layout, fill included.
+
+Hand-off views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also builds the 1.1 views of both revisions from their 1.1 final databases,
+beside the 1.0 views under ``build/handoff/`` (``base_1.1/`` and ``strip_1.1/``). They hold
+the same files under the same names as the 1.0 views, described under Hand-off views, and
+pass the same three checks before their manifest is written. The chip team can therefore
+exchange a 1.0 set for the 1.1 set of the same revision. The figures that rest on the SRAM
+views are estimates in release 1.1 as well. Whether each 1.1 revision is signed off is
+stated in the README and in the run records.

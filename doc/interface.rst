@@ -413,9 +413,9 @@ The block reads each list in bursts of 1 to 4 beats (2 to 8 elements) that never
 4 KB boundary, always with m_axi_arid 0, so responses return in order. At most 4 bursts
 are outstanding. Room for a burst is reserved in the 32-element buffer before its AR is
 sent, so m_axi_rready is high whenever the core is out of reset. The next command's list
-can be read while the current one is still being read. A list is read ahead of the
-elements seen so far, so up to three bursts past a link, a last element or the end of the
-command can be outstanding, and their beats are taken and dropped. The block never reads
+can be read while the current one is still being read (see "List read-ahead"). A list is
+read ahead of the elements seen so far, so up to three bursts past a link, a last element or
+the end of the command can be outstanding, and their beats are taken and dropped. The block never reads
 a list again after its command has ended.
 
 An R beat with m_axi_rid other than 0, or one that arrives when no burst has completed its
@@ -442,45 +442,91 @@ free. Elements handed out one after another therefore run in different lanes whi
 have room, whatever the time between them.
 
 The sustained rate depends on the traffic. The figures below were measured with a list
-latency of 128 cycles, fold mask 0x7FF, one subrequest a cycle taken at every port, and a
-window that leaves out the start and the end of the traffic. The SoC needs 1,600
-subrequests per 1,000 cycles at a 256 B granule.
+latency of 128 cycles unless stated, fold mask 0x7FF, one subrequest a cycle taken at every
+port, and a window that leaves out the start and the end of the traffic. The SoC needs 1,600
+subrequests per 1,000 cycles at a 256 B granule, also for one long list with the next
+command queued behind it, at list latencies of 128 and 192 cycles. Release 1.1 changes only
+how the list reads share the element buffer (see "List read-ahead" below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 12 12 26
+   :widths: 44 10 12 12 22
 
-   * - Traffic
+   * - Traffic (run)
      - Granule
-     - Per 1,000 cycles
+     - Release 1.0
+     - Release 1.1
      - Limited by
-   * - 48 commands of 32 elements of 4 KB, 16 requesters (run workload)
+   * - 48 commands of 32 elements of 4 KB, 16 requesters (workload)
      - 256 B
      - 2,448
-     - list reads, two burst slots per list
-   * - one command of 256 elements of 4 KB, nothing queued behind it (run single_list)
+     - 2,796
+     - list reads at command boundaries
+   * - one command of 256 elements of 4 KB, nothing queued behind it (single_list)
      - 256 B
      - 3,601
+     - 3,601
      - channel conflicts between lanes
-   * - the same list
+   * - the same list (single_list)
      - 4 KB
      - 228
+     - 228
      - list reads, four burst slots
-   * - the same list with a second command queued behind it
+   * - the same list with a second command queued behind it (single_list)
      - 256 B
      - 1,828
-     - list reads, two burst slots
+     - 2,742
+     - list reads, two or three burst slots
+   * - the same, at a list latency of 192 cycles (single_list)
+     - 256 B
+     - 1,254
+     - 1,882
+     - list reads, two or three burst slots
+   * - one command of 256 elements of 1 KB, list latency 16 cycles, fold mask 0 (single_list)
+     - 256 B
+     - 3,555
+     - 3,555
+     - one idle classifier cycle every eight elements
+   * - commands of 32 aligned 4 KB elements, list latency 16 to 24 cycles, fold mask 0 (aligned)
+     - 256 B
+     - 4,000
+     - 4,000
+     - lanes
+
+Release 1.0 figures are from the 1.0 bench and the single_list run of the 1.1 bench on the
+1.0 RTL; release 1.1 figures are from the 1.1 bench on the 1.1 RTL (``make eco1-bench``).
 
 A list read alone keeps all four burst slots, 32 elements per round trip of about the list
 latency plus 12 cycles, or 0.228 elements a cycle at a latency of 128 cycles. At a 4 KB
 granule each element is one subrequest, so this is the rate. At 256 B it would allow 3,657,
 but the fold gives every 4 KB element its own order of channels, and lanes that meet on a
-channel wait for each other. Once a next command is queued, its list is read ahead into at
-most two of the four slots, and those slots then wait full until the current list has
-ended. The current list then gets 16 elements per round trip, 256 / (L + 12) subrequests a
-cycle for a list latency of L cycles at a 256 B granule, which falls below the SoC's need
-for L above 148 cycles. The workload's commands always have a next command queued, so their
-lists are read with the same split.
+channel wait for each other.
+
+With 1 KB elements the lanes need one element a cycle, which the classifier passes while the
+buffer holds the next one. A slot whose eight entries have all been read stays busy for one
+more cycle, and in that cycle no entry is offered, so the classifier passes eight elements
+every nine cycles: 4 x 8 / 9 = 3.555 subrequests a cycle. The list read is not the limit
+there: the figure is the same from a list latency of 4 to 24 cycles.
+
+List read-ahead
+~~~~~~~~~~~~~~~
+
+Once a next command is queued, its list is read ahead into the buffer while the current
+list is still being read, and the slots it takes wait full until the current list has ended.
+
+In release 1.0 the next list may take two of the four slots. The current list then gets 16
+elements per round trip, 256 / (L + 12) subrequests a cycle for a list latency of L cycles at
+a 256 B granule, which falls below the SoC's need for L above 148 cycles.
+
+In release 1.1 the next list takes one slot, and a second one only while the classifier's
+command has less than 64 KB left to classify. A long list therefore keeps three slots,
+384 / (L + 12) subrequests a cycle, until its last 64 KB. Near the end of a command, the
+second slot lets the next list's reading hide the command boundary, and keeps the current
+reader from issuing bursts past an end of list that it has not seen yet: such bursts hold a
+slot for a round trip and are dropped. A one-slot limit alone gives 2,249 on the workload,
+where 289 list bursts were read for the 192 that the lists hold (241 in release 1.0), which
+is below the specification's 2,400. The rule uses only the fetch unit's own state, so it
+does not depend on the traffic behind the current command.
 
 Completion ports and tally rules
 --------------------------------

@@ -14,14 +14,12 @@ def = "build/eco1/base/final.def"
 gds = "build/eco1/base/final.gds"
 
 # Release 1.1 is an ECO on the routed 1.0 layout: no 1.0 cell moves or goes, the ports, pins and outline
-# stay, and the top layers of the power grid are untouched. The fill cells where the patch and the spare
-# cells were placed give way to them.
+# stay, and the top layers of the power grid are untouched. The check leaves fill cells out, so the fill
+# that gives way to the new cells needs no entry, and the ECO removes no gate.
 [frozen]
 start = "$start/final.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["FILLER_*"]
-reason = "fill cells removed, or placed again with another width, in the gaps that the patch and spare cells split"
 
 # modes
 [[mode]]
