@@ -21,6 +21,31 @@ murdochite_sgs,setup_slack_ns,0.029765
 murdochite_sgs,synth_cells,101145
 murdochite_sgs,timed_endpoints,79591
 murdochite_sgs,wire_length_um,839580
+murdochite_sgs_eco1,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs_eco1,bench_busy_bank_completion_to_retire_cycles,13
+murdochite_sgs_eco1,bench_cmd_ready_after_reset_cycles,14
+murdochite_sgs_eco1,bench_completion_to_retire_cycles,7
+murdochite_sgs_eco1,bench_cycles,9201
+murdochite_sgs_eco1,bench_single_list_subrequests_per_kcycle_1k,3555
+murdochite_sgs_eco1,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs_eco1,bench_single_list_subrequests_per_kcycle_256_queued,2742
+murdochite_sgs_eco1,bench_single_list_subrequests_per_kcycle_256_queued_192,1882
+murdochite_sgs_eco1,bench_single_list_subrequests_per_kcycle_4k,228
+murdochite_sgs_eco1,bench_subrequests_per_kcycle,2796
+murdochite_sgs_eco1,cell_area_um2,16356.3
+murdochite_sgs_eco1,core_area_um2,37261.4
+murdochite_sgs_eco1,die_area_um2,38107.2
+murdochite_sgs_eco1,excepted_endpoints,406
+murdochite_sgs_eco1,exceptions,11
+murdochite_sgs_eco1,hold_slack_ns,0.008697
+murdochite_sgs_eco1,max_delays_ns,0.952
+murdochite_sgs_eco1,period_ns,0.952
+murdochite_sgs_eco1,power_mw,223.88
+murdochite_sgs_eco1,setup_slack_ns,0.029217
+murdochite_sgs_eco1,synth_cells,98250
+murdochite_sgs_eco1,timed_endpoints,79627
+murdochite_sgs_eco1,utilization_pct,62.1881
+murdochite_sgs_eco1,wire_length_um,840748
 murdochite_sgs_strip,bench_aligned_subrequests_per_kcycle,4000
 murdochite_sgs_strip,bench_busy_bank_completion_to_retire_cycles,13
 murdochite_sgs_strip,bench_cmd_ready_after_reset_cycles,14
@@ -44,3 +69,28 @@ murdochite_sgs_strip,synth_cells,101145
 murdochite_sgs_strip,timed_endpoints,79591
 murdochite_sgs_strip,utilization_pct,65.9835
 murdochite_sgs_strip,wire_length_um,830613
+murdochite_sgs_strip_eco1,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs_strip_eco1,bench_busy_bank_completion_to_retire_cycles,13
+murdochite_sgs_strip_eco1,bench_cmd_ready_after_reset_cycles,14
+murdochite_sgs_strip_eco1,bench_completion_to_retire_cycles,7
+murdochite_sgs_strip_eco1,bench_cycles,9201
+murdochite_sgs_strip_eco1,bench_single_list_subrequests_per_kcycle_1k,3555
+murdochite_sgs_strip_eco1,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs_strip_eco1,bench_single_list_subrequests_per_kcycle_256_queued,2742
+murdochite_sgs_strip_eco1,bench_single_list_subrequests_per_kcycle_256_queued_192,1882
+murdochite_sgs_strip_eco1,bench_single_list_subrequests_per_kcycle_4k,228
+murdochite_sgs_strip_eco1,bench_subrequests_per_kcycle,2796
+murdochite_sgs_strip_eco1,cell_area_um2,16393.9
+murdochite_sgs_strip_eco1,core_area_um2,35716.3
+murdochite_sgs_strip_eco1,die_area_um2,36546.9
+murdochite_sgs_strip_eco1,excepted_endpoints,406
+murdochite_sgs_strip_eco1,exceptions,11
+murdochite_sgs_strip_eco1,hold_slack_ns,0.008703
+murdochite_sgs_strip_eco1,max_delays_ns,0.952
+murdochite_sgs_strip_eco1,period_ns,0.952
+murdochite_sgs_strip_eco1,power_mw,223.881
+murdochite_sgs_strip_eco1,setup_slack_ns,0.028448
+murdochite_sgs_strip_eco1,synth_cells,98250
+murdochite_sgs_strip_eco1,timed_endpoints,79627
+murdochite_sgs_strip_eco1,utilization_pct,66.2214
+murdochite_sgs_strip_eco1,wire_length_um,831792
