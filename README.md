@@ -18,19 +18,19 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Two revisions are delivered: the base outline, and the strip revision, whose north edge
-moves south by 7.02 um (26 rows) for the grown host interface block. The strip revision is
-made by a script on the routed base database, not by a new run of the flow. The RTL is
-frozen at commit a491760.
+Two releases are delivered, each in two revisions: the base outline, and the strip revision,
+whose north edge moves south by 7.02 um (26 rows) for the grown host interface block. The
+strip revision is made by a script on the routed base database, not by a new run of the
+flow.
 
-Both revisions are signed off. Each passed a whole run of the sign-off command with the
-release bars (SIGNOFF PASS for `murdochite_sgs` and for `murdochite_sgs_strip`), and each
-passed the project's own checks: the floorplan and scan targets, the clock report with its
-75 ps clock-path limit at every corner and mode, the scan shift through every chain, the
-four-state reset check and the equivalence proofs. The strip revision is also proved equal
-to the frozen netlist, and the pin comparison finds no moved west, south or east pin and the
-north pins in order. The hand-off views of both revisions are built and checked by `make
-handoff`.
+Release 1.0 (RTL of commit a491760) is signed off in both revisions. Release 1.1 changes the
+list fetch's read-ahead, so that one long list with the next command queued keeps at least
+1,600 subrequests per 1,000 cycles at list latencies of 128 and 192 cycles, where 1.0 gives
+1,254 at 192 cycles. It is an ECO on the closed 1.0 layouts of both revisions, with 36 groups
+of spare cells for later changes in metal alone. Its RTL and bench changes are patches in
+`eco/` that make applies to a copy, so the 1.0 sources, flow and strip script stay as they
+are and make still rebuilds both 1.0 databases. The state of the release 1.1 sign-off is
+given under "Release 1.1".
 
 ## Release 1.0
 
@@ -87,11 +87,56 @@ that reason.
 
 Nothing is open in [signoff/pending](signoff/pending). What was noticed and left alone is
 listed in the run records: the tightest routing corner of the strip revision east of the top
-macro row, the base's ECO script that may repair setup with logic changes on another base,
-and the strip script's guards, which have no failing test input. `make signoff` as a whole
-was not run from an empty build folder. Its parts were run one by one on the layouts that
-sign-off judged, and a clean-clone CI run rebuilt the base's final DEF and the strip's
-routed DEF byte for byte.
+macro row, and the base's ECO script, which may repair setup with logic changes on another
+base. The strip script's guards now have failing inputs (`make strip-guard-pin-bad
+strip-guard-macro-bad`, in CI). `make signoff` as one command from an empty build folder has
+not been run by the project; its parts were run one by one on the layouts that sign-off
+judged, and a clean-clone CI run rebuilt the base's final DEF and the strip's routed DEF byte
+for byte. The base's record in [runs/signoff.csv](runs/signoff.csv) was renewed from the
+released layout by a recording run.
+
+## Release 1.1
+
+Release 1.1 is made by `make eco1-base eco1-strip` from the 1.0 layouts, with the RTL patch
+of commit 933bcf8, the bench patch of commit 7650b11 and the ECO script of commit 6fba182.
+The rule, the runs that chose it and the failing 1.0 run are in
+[runs/read_ahead.rst](runs/read_ahead.rst), the ECO and its own checks in
+[runs/eco1.rst](runs/eco1.rst), and the sign-off runs in
+[runs/release_1_1.rst](runs/release_1_1.rst). The configurations are
+`signoff/murdochite_sgs_eco1.toml` and `signoff/murdochite_sgs_strip_eco1.toml`.
+
+The younger list reader holds one buffer slot, and a second one only while the classifier's
+command has less than 64 KB left. The patch point in each 1.0 netlist was found by
+simulation against the RTL, and eight cells (0.77 um2) redefine next_first on its existing
+net. The spare set is 486 cells (56.95 um2): inverters, buffers, NAND2, NOR2, AOI22, OAI22
+and XOR2 with a tie cell in each group, and 18 scan flops stitched into the chains. The
+integration notes describe the spare cells and how a metal-only change uses them.
+
+Targets against measured results of release 1.1. Sign-off figures come from the recording
+runs of commit 2de0270 on the layouts of commit 8ef1dab, and (F) marks the project's own
+checks on the same layouts.
+
+| Target | Limit | Base 1.1 | Strip 1.1 | State |
+|---|---|---|---|---|
+| one long list, next command queued, 256 B | at least 1,600 at 128 and 192 cycles | 2,742 and 1,882 (1.0: 1,828 and 1,254) | same RTL | met |
+| sustained subrequest rate, workload | at least 2,400 | 2,796 (1.0: 2,448) | same RTL | met |
+| aligned case | 4,000 | 4,000 | same RTL | met |
+| clk_core period | 952 ps | setup slack +29.2 ps | setup slack +28.4 ps | met |
+| hold, every mode and corner | 0 ps | +8.7 ps worst | +8.7 ps worst | met |
+| frozen against 1.0 | placement, ports, pins, pin order, outline, M8, M9 | 0 changes, 504 cells added, 183 nets rerouted (trial run) | see the release run | met on the base |
+| equivalence | final netlist to the 1.1 RTL | proved (F) | proved (F) | met |
+| utilization | 62% base, 66% strip | 62.91% (F); 62.19% by the goal | 66.97% (F); 66.22% by the goal | met |
+| clock-path slew | 75 ps | 67.7 ps (F) | 67.9 ps (F) | met |
+| scan chains | 16, shift through each with the spare flops | 1,219 to 1,220 and 211; shift passes (F) | shift passes (F) | met |
+| router violations, overflow | none | none | none | met |
+| coverage, mutants on the 1.1 logic | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | same bench | met |
+| pin comparison of the 1.1 revisions | west, south, east unmoved; north in order | | passes (F) | met |
+| spares and patch | under about 60 um2 | 57.72 um2 | 57.72 um2 | met |
+| placed instances | | 117,875 | 118,297 (F) | |
+
+A list of 1 KB elements gives 3,555 rather than the 4,000 that the plan's element-length
+condition implies, in both releases: a buffer slot stays busy one cycle after its last entry
+has been read. Release 1.1 changes only the read-ahead rule, so this stays as a known limit.
 
 ## Building
 
@@ -112,14 +157,21 @@ before the first run.
 | `make compare-pins` | compares the pins of the two revisions |
 | `make handoff` | builds and checks the hand-off views of both revisions under `build/handoff/` |
 | `make size_table` | writes the size tables of the specification |
-| `make signoff` | rebuilds both revisions from the sources, runs every own check and the sign-off command on each |
-| `make release` | the same with the release bars |
+| `make eco1-bench`, `make eco1-reason` | the 1.1 bench on the 1.1 logic, and on the 1.0 logic, where only the 192-cycle case must fail |
+| `make eco1-patch-check` | the patch alone on both 1.0 layouts, its slack and its equivalence to the 1.1 RTL |
+| `make eco1-base eco1-strip`, `make eco1-checks` | the release 1.1 ECO on both 1.0 layouts under `build/eco1/`, and its own checks |
+| `make equivalence-eco1-base`, `make equivalence-eco1-strip` | proves the 1.1 final netlists equal to the 1.1 RTL |
+| `make signoff` | rebuilds both revisions of both releases from the sources, runs every own check and the sign-off command on all four configurations (`make signoff-1.0`, `make signoff-1.1` for one release) |
+| `make release` | the same with the release bars (`make release-1.0`, `make release-1.1`) |
 | `make ci-function`, `make ci-early`, `make ci-early-strip` | the sign-off command on the RTL and on the placed layouts |
 
-The test command is `bash .ci/run`, which runs `make ci-function`, `make ci`, `make ci-early`,
-the four-state reset check, `make equivalence`, the scan shift, and the strip revision
-through detailed routing with its equivalence to the RTL, and ends with a line of passed and
-failed steps. Its steps took about 32 minutes in a clean clone (commit 3bc228d, with the
-route check of commit f49487d rerun in the same clone). The strip's
-early check (about 6 minutes more), its equivalence to the frozen netlist, its scan shift,
-the pin comparison of the final layouts and the hand-off views run only in `make signoff`.
+The test command is `bash .ci/run`, which runs `make ci-function`, the 1.1 bench
+(`make ci-function-eco1`: the sign-off command's lock, design and bench checks on the 1.1
+logic, and the 1.1 bench on the 1.0 logic), `make ci`, `make ci-early`, the four-state reset
+check, `make equivalence`, the scan shift, and the strip revision through detailed routing
+with its equivalence to the RTL, and ends with a line of passed and failed steps. The last
+landing's CI run took 1,804 seconds; the 1.1 bench step adds about 72 seconds (clean clone of
+commit ab87446). The strip's early check (about 6 minutes more), its equivalence to the
+frozen netlist, its scan shift, the pin comparison of the final layouts and the hand-off
+views run only in `make signoff`, and so do the release 1.1 ECO, its own checks and its
+coverage and mutants, since they would take CI well past its 30 minutes.
