@@ -1,12 +1,8 @@
-# Release 1.1 patch on a 1.0 database: the next list's read-ahead limit of the list fetch.
-#
-# In 1.0 the younger list reader may hold two buffer slots (next_first needs fewer than two slots
-# ahead). In 1.1 it may hold one, and a second only while the classifier's command has less than
-# 64 KB left. Since next_first already requires fewer than two slots ahead, the new term is
-#   next_first = next_first_1_0 & (no slot ahead | classifier active & remain_q[31:16] == 0)
-# and is driven onto the existing next_first net, so that its loads and buffers stay as they are.
-# The combinational nets come from the patch point file, found by simulation against the RTL; the
-# registers are found by name, since synthesis keeps register names.
+# release 1.1 read-ahead rule on a 1.0 database
+# Since the 1.0 next_first already needs fewer than two slots ahead, the new one is
+# next_first_1_0 & (no slot ahead | classifier active & remain_q[31:16] == 0), driven onto the
+# existing net so that its loads and buffers stay. The combinational nets come from the patch
+# point file, found by simulation; the registers are found by name, which synthesis keeps.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
