@@ -12,3 +12,7 @@ clock_slew,2f509fb,finish,0.0259,0.000,0.0090,0,0,24635,trunk buffer per macro b
 strip,e20b96d on the base of 2f509fb,finish,0.0245,0.000,0.0090,0,0,not kept,26 rows (7.02 um) off the north edge of the routed base; grid cut at the new edge; cells over an 80 um band pressed south and legalized; 61501 cells moved; 413 hold buffers; 16521 um2 of cells with taps at 66.7% of 24756 um2 free; no pin moved but the north pins
 release_base,d1b6bb8 (flow of 2f509fb),signoff,0.0298,0.000,0.0087,0,0,24635,SIGNOFF PASS with --release; 29 checks; IR drop 1.55%; 117371 placed cells
 release_strip,f49487d (strip script of e20b96d),signoff,0.0278,0.000,0.0087,0,0,not kept,SIGNOFF PASS with --release; 30 checks; frozen logic ports and pin order unchanged; IR drop 1.55%; 117788 placed cells; utilization 65.98% without taps
+eco1_base,8ef1dab (ECO script of 6fba182 on the base of 2f509fb),finish,0.0270,0.000,0.0090,0,0,not kept,release 1.1 ECO: 8 patch cells and 486 spare cells placed with every 1.0 cell locked; 10 hold buffers on the spare scan inputs; 147 nets changed and 179 rerouted; 62.91% by the floorplan check; flow's own reports
+eco1_strip,8ef1dab (ECO script of 6fba182 on the strip of e20b96d),finish,0.0245,0.000,0.0090,0,0,not kept,release 1.1 ECO: 8 patch cells and 486 spare cells; 15 hold buffers; 152 nets changed and 216 rerouted; 66.97% by the floorplan check; flow's own reports
+record_eco1_base,2de0270,signoff,0.0292,0.000,0.0087,0,0,16356,recording run of the figure-bearing checks; all passed; goals met (queued 2742 and 1882; utilization 62.19%)
+record_eco1_strip,2de0270,signoff,0.0284,0.000,0.0087,0,0,16394,recording run of the figure-bearing checks; all passed; goals met (queued 2742 and 1882; utilization 66.22%)

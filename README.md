@@ -35,7 +35,9 @@ given under "Release 1.1".
 ## Release 1.0
 
 Release 1.0 is the commit that adds this section, with the base flow of commit 2f509fb,
-the strip script of commit e20b96d and the RTL of commit a491760. The release runs are
+the strip script of commit e20b96d and the RTL of commit a491760. `make release-1.0` rebuilds
+both revisions from a clean checkout and runs their own checks and sign-off runs; the 1.0
+sources, flow and strip script are unchanged by release 1.1. The release runs are
 recorded in [runs/release.rst](runs/release.rst): `murdochite_sgs` SIGNOFF PASS (29 checks
 passed) and `murdochite_sgs_strip`
 SIGNOFF PASS (30 checks passed). Their figures are in [runs/signoff.csv](runs/signoff.csv).
@@ -99,6 +101,9 @@ released layout by a recording run.
 
 Release 1.1 is made by `make eco1-base eco1-strip` from the 1.0 layouts, with the RTL patch
 of commit 933bcf8, the bench patch of commit 7650b11 and the ECO script of commit 6fba182.
+`make release-1.1` rebuilds it from a clean checkout: the 1.0 layouts first (as `make
+finish strip` does), then the copy of the sources with the patches, the 1.1 synthesis of
+record, the patch point of each revision, the ECO, the own checks and the two sign-off runs.
 The rule, the runs that chose it and the failing 1.0 run are in
 [runs/read_ahead.rst](runs/read_ahead.rst), the ECO and its own checks in
 [runs/eco1.rst](runs/eco1.rst), and the sign-off runs in
