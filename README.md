@@ -104,6 +104,8 @@ of commit 933bcf8, the bench patch of commit 7650b11 and the ECO script of commi
 `make release-1.1` rebuilds it from a clean checkout: the 1.0 layouts first (as `make
 finish strip` does), then the copy of the sources with the patches, the 1.1 synthesis of
 record, the patch point of each revision, the ECO, the own checks and the two sign-off runs.
+Its parts were run one by one for this release; it has not yet been run as one command from
+a clean checkout.
 The rule, the runs that chose it and the failing 1.0 run are in
 [runs/read_ahead.rst](runs/read_ahead.rst), the ECO and its own checks in
 [runs/eco1.rst](runs/eco1.rst), and the sign-off runs in
