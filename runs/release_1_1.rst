@@ -46,5 +46,27 @@ exception, which matched nothing, since the check leaves fill out; the exception
 Whole runs with the release bars
 --------------------------------
 
-Not yet recorded at this commit: the whole run of ``murdochite_sgs_eco1`` with ``--release``
-had started, and that of ``murdochite_sgs_strip_eco1`` follows it.
+``signoff run signoff/murdochite_sgs_eco1.toml -j 4 --release`` on the base layout of
+``runs/eco1.rst`` (commit 2de0270 for the configuration and record), 60 minutes::
+
+   PASS  frozen       7 of 7 items passed, 354 s
+   PASS  equiv        6 of 6 items passed, 372 s
+   PASS  lvs          7 of 7 items passed, 605 s
+   PASS  slack        45 of 45 items passed, 1148 s
+   PASS  ir           2 of 2 items passed, 2308 s
+   PASS  gatesim      24 of 24 items passed, 2960 s
+   PASS  drc          3 of 3 items passed, 3452 s
+   PASS  mutants      2 of 2 items passed, 3614 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS murdochite_sgs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Frozen against the 1.0 final DEF: no change of placement, ports, pins, pin order, outline, M8
+or M9; 504 cells added, none removed, moved or resized, 183 nets rerouted. Setup +29.2 ps,
+hold +8.7 ps, IR drop 1.55% (estimate), power 223.9 mW, 117,875 placed cells. The rtl check
+notes that 1,301 of 59,869 compare points rest on 20,000 random cycles (the tally banks'
+store_over registers), as in release 1.0; the final netlist is also proved equal to the 1.1
+RTL by the project's own equivalence check.
+
+The whole run of ``murdochite_sgs_strip_eco1`` with ``--release`` followed it and had not
+ended at this commit.
