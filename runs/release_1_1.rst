@@ -68,5 +68,26 @@ notes that 1,301 of 59,869 compare points rest on 20,000 random cycles (the tall
 store_over registers), as in release 1.0; the final netlist is also proved equal to the 1.1
 RTL by the project's own equivalence check.
 
-The whole run of ``murdochite_sgs_strip_eco1`` with ``--release`` followed it and had not
-ended at this commit.
+``signoff run signoff/murdochite_sgs_strip_eco1.toml -j 4 --release`` followed it on the strip
+layout, 57 minutes::
+
+   PASS  frozen       7 of 7 items passed, 341 s
+   PASS  equiv        6 of 6 items passed, 448 s
+   PASS  lvs          7 of 7 items passed, 604 s
+   PASS  slack        45 of 45 items passed, 732 s
+   PASS  ir           2 of 2 items passed, 2136 s
+   PASS  gatesim      24 of 24 items passed, 2820 s
+   PASS  drc          3 of 3 items passed, 3116 s
+   PASS  mutants      2 of 2 items passed, 3268 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS murdochite_sgs_strip_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Frozen against the strip's 1.0 final DEF: no change of placement, ports, pins, pin order,
+outline, M8 or M9; 509 cells added, none removed, moved or resized, 223 nets rerouted (the
+ECO's own count was 216 for 152 changed nets). Setup +28.4 ps, hold +8.7 ps, IR drop 1.55%
+(estimate), utilization 66.22% by the goal's formula, die 36,547 um2, 118,297 placed cells.
+
+Both release 1.1 configurations are signed off with the release bars, with nothing in
+``signoff/pending``. Not run: ``make signoff`` or ``make release-1.1`` as one command from a
+clean checkout; the runs above were made on the layouts that make built step by step.

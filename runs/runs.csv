@@ -16,3 +16,5 @@ eco1_base,8ef1dab (ECO script of 6fba182 on the base of 2f509fb),finish,0.0270,0
 eco1_strip,8ef1dab (ECO script of 6fba182 on the strip of e20b96d),finish,0.0245,0.000,0.0090,0,0,not kept,release 1.1 ECO: 8 patch cells and 486 spare cells; 15 hold buffers; 152 nets changed and 216 rerouted; 66.97% by the floorplan check; flow's own reports
 record_eco1_base,2de0270,signoff,0.0292,0.000,0.0087,0,0,16356,recording run of the figure-bearing checks; all passed; goals met (queued 2742 and 1882; utilization 62.19%)
 record_eco1_strip,2de0270,signoff,0.0284,0.000,0.0087,0,0,16394,recording run of the figure-bearing checks; all passed; goals met (queued 2742 and 1882; utilization 66.22%)
+release_eco1_base,1954218 (ECO of 6fba182; configuration and record of 2de0270),signoff,0.0292,0.000,0.0087,0,0,16356,SIGNOFF PASS with --release; 30 checks; frozen 0 changes with 504 cells added and 183 nets rerouted; IR drop 1.55%; 117875 placed cells
+release_eco1_strip,1954218 (ECO of 6fba182; configuration and record of 2de0270),signoff,0.0284,0.000,0.0087,0,0,16394,SIGNOFF PASS with --release; 30 checks; frozen 0 changes with 509 cells added and 223 nets rerouted; IR drop 1.55%; 118297 placed cells; utilization 66.22% without taps

@@ -29,8 +29,9 @@ list fetch's read-ahead, so that one long list with the next command queued keep
 1,254 at 192 cycles. It is an ECO on the closed 1.0 layouts of both revisions, with 36 groups
 of spare cells for later changes in metal alone. Its RTL and bench changes are patches in
 `eco/` that make applies to a copy, so the 1.0 sources, flow and strip script stay as they
-are and make still rebuilds both 1.0 databases. The state of the release 1.1 sign-off is
-given under "Release 1.1".
+are and make still rebuilds both 1.0 databases. Both 1.1 revisions are signed off: SIGNOFF
+PASS with the release bars for `murdochite_sgs_eco1` and `murdochite_sgs_strip_eco1` (30
+checks each), and the project's own checks pass on both.
 
 ## Release 1.0
 
@@ -119,9 +120,12 @@ net. The spare set is 486 cells (56.95 um2): inverters, buffers, NAND2, NOR2, AO
 and XOR2 with a tie cell in each group, and 18 scan flops stitched into the chains. The
 integration notes describe the spare cells and how a metal-only change uses them.
 
-Targets against measured results of release 1.1. Sign-off figures come from the recording
-runs of commit 2de0270 on the layouts of commit 8ef1dab, and (F) marks the project's own
-checks on the same layouts.
+Release runs ([runs/release_1_1.rst](runs/release_1_1.rst)): `murdochite_sgs_eco1` SIGNOFF
+PASS (30 checks passed) and `murdochite_sgs_strip_eco1` SIGNOFF PASS (30 checks passed), with
+the configurations and record of commit 2de0270 on the layouts of commit 8ef1dab.
+
+Targets against measured results of release 1.1. Sign-off figures come from those release
+runs, and (F) marks the project's own checks on the same layouts.
 
 | Target | Limit | Base 1.1 | Strip 1.1 | State |
 |---|---|---|---|---|
@@ -130,7 +134,9 @@ checks on the same layouts.
 | aligned case | 4,000 | 4,000 | same RTL | met |
 | clk_core period | 952 ps | setup slack +29.2 ps | setup slack +28.4 ps | met |
 | hold, every mode and corner | 0 ps | +8.7 ps worst | +8.7 ps worst | met |
-| frozen against 1.0 | placement, ports, pins, pin order, outline, M8, M9 | 0 changes, 504 cells added, 183 nets rerouted (trial run) | see the release run | met on the base |
+| frozen against 1.0 | placement, ports, pins, pin order, outline, M8, M9 | 0 changes; 504 cells added, 183 nets rerouted | 0 changes; 509 cells added, 223 nets rerouted | met |
+| static IR drop | at most 3% | 1.55% (estimate) | 1.55% (estimate) | met |
+| router DRC, DRC, LVS | none | none | none | met |
 | equivalence | final netlist to the 1.1 RTL | proved (F) | proved (F) | met |
 | utilization | 62% base, 66% strip | 62.91% (F); 62.19% by the goal | 66.97% (F); 66.22% by the goal | met |
 | clock-path slew | 75 ps | 67.7 ps (F) | 67.9 ps (F) | met |
