@@ -182,9 +182,9 @@ The test command is `bash .ci/run`, which runs `make ci-function`, the 1.1 bench
 (`make ci-function-eco1`: the sign-off command's lock, design and bench checks on the 1.1
 logic, and the 1.1 bench on the 1.0 logic), `make ci`, `make ci-early`, the four-state reset
 check, `make equivalence`, the scan shift, and the strip revision through detailed routing
-with its equivalence to the RTL, and ends with a line of passed and failed steps. The last
-landing's CI run took 1,804 seconds; the 1.1 bench step adds about 72 seconds (clean clone of
-commit ab87446). The strip's early check (about 6 minutes more), its equivalence to the
+with its equivalence to the RTL, and ends with a line of passed and failed steps. In a clean
+clone of commit 4457a1f its nine steps passed in 1,665 seconds (28 minutes), the 1.1 bench
+step taking 80 of them. The strip's early check (about 6 minutes more), its equivalence to the
 frozen netlist, its scan shift, the pin comparison of the final layouts and the hand-off
 views run only in `make signoff`, and so do the release 1.1 ECO, its own checks and its
 coverage and mutants, since they would take CI well past its 30 minutes.
