@@ -95,3 +95,12 @@ eco1-bad: $(BUILD)/10_eco.odb $(BUILD)/final.odb $(ECO1_OUT)/base/patch_point.tx
 	grep "eco1 spares: chain 0 holds" $(ECO1_OUT)/bad/eco1.log
 
 eco1-checks: $(ECO1_CHECKS_base) $(ECO1_CHECKS_strip) $(ECO1_OUT)/compare_pins.txt eco1-bad
+
+# picture of the 1.1 base's cells and macros, drawn as the 1.0 pictures
+.PHONY: eco1_picture
+eco1_picture: runs/layout_eco1.png
+runs/layout_eco1.png: $(ECO1_OUT)/base/final.odb flow/image.tcl
+	@mkdir -p $(ECO1_OUT)/base/images
+	IMAGE_DEF=$(ECO1_OUT)/base/final.def IMAGE_PNG=$(ECO1_OUT)/base/images/cells.png IMAGE_POWER=0 IMAGE_ROUTING=0 \
+	IMAGE_RESOLUTION=0.1 $(LAYOUT_VIEWER) flow/image.tcl > $(ECO1_OUT)/base/logs/image_cells.log 2>&1
+	convert $(ECO1_OUT)/base/images/cells.png -resize 800x -colors 128 -strip $@

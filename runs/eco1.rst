@@ -6,6 +6,11 @@ commit 933bcf8, on the routed 1.0 databases after their ECO stages (base: flow o
 2f509fb; strip: strip script of commit e20b96d on that base). Each run takes under a minute
 on eight threads, and the GDS 11 to 18 seconds.
 
+The picture shows the 1.1 base (``make eco1_picture``); the spare groups are too small to
+see at this scale, and their places are tabled in the integration notes.
+
+.. image:: layout_eco1.png
+
 Patch
 -----
 
