@@ -3,7 +3,7 @@ Release 1.1 read-ahead rule
 
 The reason for release 1.1 is one long list with the next command queued: on the 1.0 logic
 the queued case at a list latency of 192 cycles gives 1,254 subrequests per 1,000 cycles,
-against the specification's 1,600. The 1.1 bench (``eco/bench.patch``) was run on the 1.0
+against the specification's 1,600. The 1.1 bench (``eco/bench.patch`` of commit 7650b11) was run on the 1.0
 RTL first, by ``make eco1-reason`` and by the sign-off command with the 1.0 logic as design::
 
    signoff run signoff/murdochite_sgs_eco1.toml --only design,bench -D logic=eco/design_1_0_logic.json
@@ -18,7 +18,8 @@ Rule
 ----
 
 The planned rule was a younger reader of one slot (the 1.0 rule less one). Five rules were
-tried on the bench with a one-line change of ``next_first`` in a scratch copy of the RTL,
+tried on the bench with a one-line change of ``next_first`` in a scratch copy of the RTL of
+commit a491760, with the bench of commit 2828e69,
 measured with the 1.0 bench and a scratch copy of the single_list run with the 192-cycle
 case added. Only the chosen rule is kept in the project (``eco/rtl.patch``).
 
@@ -75,7 +76,7 @@ start of the workload's 128 KB commands and gains little over 1.0.
 Result
 ------
 
-1.1 bench on the 1.1 logic (``make eco1-bench``, and the sign-off command with ``--only
+1.1 bench (commit 7650b11) on the 1.1 logic (commit 933bcf8) (``make eco1-bench``, and the sign-off command with ``--only
 design,bench,coverage,mutants``): twelve runs pass, workload 2,796, aligned 4,000, single_list
 3,601 alone, 228 at 4 KB, 2,742 and 1,882 queued at 128 and 192 cycles, 3,555 for 1 KB
 elements; coverage 100% of lines and branches; mutants 30 of 30 and 20 of 20 caught.

@@ -88,7 +88,9 @@ specification's fixed 2.0 mW for each 128x64 macro and 3.5 mW for the context ta
 top, 193.7 mW of the 222.8 mW on the workload) and are estimates. The drop is pessimistic for
 that reason.
 
-Nothing is open in [signoff/pending](signoff/pending). What was noticed and left alone is
+No sign-off check is open in [signoff/pending](signoff/pending); its one row, under a
+project key, is the single `make signoff` run from a clean checkout that is still to be
+made (below). What was noticed and left alone is
 listed in the run records: the tightest routing corner of the strip revision east of the top
 macro row, and the base's ECO script, which may repair setup with logic changes on another
 base. The strip script's guards now have failing inputs (`make strip-guard-pin-bad
