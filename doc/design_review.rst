@@ -341,9 +341,11 @@ when the case starts. The protocol models are run by ``make model``.
      - ``make signoff`` from a clean checkout with an empty build folder was run only by a
        reader of release 1.0, not by the project, so the records did not show it.
      - minor
-     - Open for release 1.1: ``make signoff`` now builds and signs off both releases, and
-       its one run from a clean checkout is to be recorded in the run records.
-     - ``make signoff`` from a clean checkout
+     - Fixed: ``make signoff`` builds and signs off both releases. It was run once as one
+       command on a clean checkout of commit e3a6de9 with an empty build folder and ended with
+       exit 0 in 335 minutes, with SIGNOFF PASS on all four configurations and every own
+       check passing; the README says so.
+     - Run record "Both releases from a clean checkout"
    * - RR-2
      - The strip script's guards (a macro reaching into the strip, a west or east pin in the
        top tenth of the new edge) had never been seen to fail.

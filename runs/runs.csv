@@ -18,3 +18,7 @@ record_eco1_base,2de0270,signoff,0.0292,0.000,0.0087,0,0,16356,recording run of 
 record_eco1_strip,2de0270,signoff,0.0284,0.000,0.0087,0,0,16394,recording run of the figure-bearing checks; all passed; goals met (queued 2742 and 1882; utilization 66.22%)
 release_eco1_base,1954218 (ECO of 6fba182; configuration and record of 2de0270),signoff,0.0292,0.000,0.0087,0,0,16356,SIGNOFF PASS with --release; 30 checks; frozen 0 changes with 504 cells added and 183 nets rerouted; IR drop 1.55%; 117875 placed cells
 release_eco1_strip,1954218 (ECO of 6fba182; configuration and record of 2de0270),signoff,0.0284,0.000,0.0087,0,0,16394,SIGNOFF PASS with --release; 30 checks; frozen 0 changes with 509 cells added and 223 nets rerouted; IR drop 1.55%; 118297 placed cells; utilization 66.22% without taps
+clean_base,e3a6de9 (clean checkout; make signoff),signoff,0.0298,0.000,0.0087,0,0,16298,one make signoff run from a clean checkout and an empty build folder: SIGNOFF PASS; 29 checks; record check equal; final DEF and netlist byte for byte those of release_base
+clean_strip,e3a6de9 (clean checkout; make signoff),signoff,0.0278,0.000,0.0087,0,0,16335,same make signoff run: SIGNOFF PASS; 30 checks; record check equal; final DEF and netlist byte for byte those of release_strip
+clean_eco1_base,e3a6de9 (clean checkout; make signoff),signoff,0.0292,0.000,0.0087,0,0,16356,same make signoff run: SIGNOFF PASS; 30 checks; frozen 0 changes with 504 cells added and 183 nets rerouted; final DEF and netlist byte for byte those of release_eco1_base
+clean_eco1_strip,e3a6de9 (clean checkout; make signoff),signoff,0.0284,0.000,0.0087,0,0,16394,same make signoff run: SIGNOFF PASS; 30 checks; frozen 0 changes with 509 cells added and 223 nets rerouted; final DEF and netlist byte for byte those of release_eco1_strip; the whole make signoff took 335 minutes

@@ -33,6 +33,13 @@ are and make still rebuilds both 1.0 databases. Both 1.1 revisions are signed of
 PASS with the release bars for `murdochite_sgs_eco1` and `murdochite_sgs_strip_eco1` (30
 checks each), and the project's own checks pass on both.
 
+`make signoff` was run once as one command on a clean checkout of commit e3a6de9 with an
+empty build folder: it rebuilt both revisions of both releases, passed every own check and
+ended with exit 0 in 335 minutes, with SIGNOFF PASS on all four configurations and the
+figures of `runs/signoff.csv`; its final DEFs and netlists are byte for byte those of the
+release runs (run record [Both releases from a clean checkout](runs/clean_signoff.rst)). Nothing stands in
+[signoff/pending](signoff/pending).
+
 ## Release 1.0
 
 Release 1.0 is the commit that adds this section, with the base flow of commit 2f509fb,
@@ -88,16 +95,15 @@ specification's fixed 2.0 mW for each 128x64 macro and 3.5 mW for the context ta
 top, 193.7 mW of the 222.8 mW on the workload) and are estimates. The drop is pessimistic for
 that reason.
 
-No sign-off check is open in [signoff/pending](signoff/pending); its one row, under a
-project key, is the single `make signoff` run from a clean checkout that is still to be
-made (below). What was noticed and left alone is
+No sign-off check is open, and [signoff/pending](signoff/pending) is empty. What was
+noticed and left alone is
 listed in the run records: the tightest routing corner of the strip revision east of the top
 macro row, and the base's ECO script, which may repair setup with logic changes on another
 base. The strip script's guards now have failing inputs (`make strip-guard-pin-bad
-strip-guard-macro-bad`, in CI). `make signoff` as one command from an empty build folder has
-not been run by the project; its parts were run one by one on the layouts that sign-off
-judged, and a clean-clone CI run rebuilt the base's final DEF and the strip's routed DEF byte
-for byte. The base's record in [runs/signoff.csv](runs/signoff.csv) was renewed from the
+strip-guard-macro-bad`, in CI). `make signoff` as one command on a clean checkout of commit
+e3a6de9 with an empty build folder rebuilt both 1.0 revisions with the same final DEFs and
+netlists, byte for byte, and both passed sign-off again
+(run record [Both releases from a clean checkout](runs/clean_signoff.rst)). The base's record in [runs/signoff.csv](runs/signoff.csv) was renewed from the
 released layout by a recording run.
 
 ## Release 1.1
@@ -107,8 +113,9 @@ of commit 933bcf8, the bench patch of commit 7650b11 and the ECO script of commi
 `make release-1.1` rebuilds it from a clean checkout: the 1.0 layouts first (as `make
 finish strip` does), then the copy of the sources with the patches, the 1.1 synthesis of
 record, the patch point of each revision, the ECO, the own checks and the two sign-off runs.
-Its parts were run one by one for this release; it has not yet been run as one command from
-a clean checkout.
+The same one `make signoff` run from a clean checkout of commit e3a6de9 rebuilt both 1.1
+revisions (final DEFs and netlists byte for byte those of the release runs) and signed them
+off again without the release bars (run record [Both releases from a clean checkout](runs/clean_signoff.rst)).
 The rule, the runs that chose it and the failing 1.0 run are in
 [runs/read_ahead.rst](runs/read_ahead.rst), the ECO and its own checks in
 [runs/eco1.rst](runs/eco1.rst), and the sign-off runs in
