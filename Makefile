@@ -334,4 +334,5 @@ include handoff.mk
 include size.mk
 include eco.mk
 include eco_layout.mk
+include eco2.mk
 include ci.mk

@@ -17,6 +17,13 @@ ci-function-eco1: $(ECO_BUILD)/src/applied.txt eco1-reason
 	signoff run signoff/murdochite_sgs_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	  --out build/ci/function_eco1
 
+# the 1.2 bench on its logic, on the 1.1 logic, where the 1 KB floor must fail, and with the reader swap,
+# which the workload floor must stop, and the watch on the slot release
+.PHONY: ci-function-eco2
+ci-function-eco2: $(ECO2_SRC)/applied.txt eco2-reason eco2-fault eco2-last-entry
+	signoff run signoff/murdochite_sgs_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/ci/function_eco2
+
 # constraints and taps on the placed layout
 ci-early: $(BUILD)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/7_place.def \
@@ -85,13 +92,41 @@ signoff-eco1-base: signoff-eco1-base-checks
 signoff-eco1-strip: signoff-eco1-strip-checks
 	signoff run $(ECO1_STRIP_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_strip_eco1 $(SIGNOFF_FLAGS)
 
+# release 1.2: the bench on both logics, the fault, the watch, the spare trials, the metal-only ECO and
+# its checks, the equivalence of both revisions and of the 1.1 netlist, and the hand-off views
+ECO2_SIGNOFF_CONFIG := signoff/murdochite_sgs_eco2.toml
+ECO2_STRIP_SIGNOFF_CONFIG := signoff/murdochite_sgs_strip_eco2.toml
+
+.PHONY: signoff-1.2 signoff-eco2-base signoff-eco2-strip signoff-eco2-base-checks signoff-eco2-strip-checks \
+  release-1.2
+
+signoff-eco2-base-checks: eco2-bench eco2-reason eco2-fault eco2-last-entry eco2-xprop-reset \
+  $(ECO2_BUILD)/trial/base/trials.txt $(ECO2_BUILD)/base/final.gds $(ECO2_CHECKS_base) eco2-masks-bad \
+  equivalence-eco2-base equivalence-eco2-bad handoff-base_1.2
+signoff-eco2-strip-checks: $(ECO2_BUILD)/trial/strip/trials.txt $(ECO2_BUILD)/strip/final.gds $(ECO2_CHECKS_strip) \
+  eco2-compare-pins equivalence-eco2-strip handoff-strip_1.2
+
+signoff-eco2-base: signoff-eco2-base-checks
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_eco2 $(SIGNOFF_FLAGS)
+
+signoff-eco2-strip: signoff-eco2-strip-checks
+	signoff run $(ECO2_STRIP_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_strip_eco2 $(SIGNOFF_FLAGS)
+
 signoff-1.0: signoff-base signoff-strip
 signoff-1.1: signoff-eco1-base signoff-eco1-strip
-signoff: signoff-1.0 signoff-1.1
+signoff-1.2: signoff-eco2-base signoff-eco2-strip
+
+# every layout of the three releases from the sources, the 1.0 and 1.1 ones checked against the
+# released hashes, then the newest release signed off
+signoff: check-release-hashes check-release-hashes-bad
+	$(MAKE) --no-print-directory signoff-1.2
 
 release: SIGNOFF_FLAGS = --release
-release: signoff-1.0 signoff-1.1
+release: check-release-hashes check-release-hashes-bad
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--release signoff-1.2
 release-1.0: SIGNOFF_FLAGS = --release
 release-1.0: signoff-1.0
 release-1.1: SIGNOFF_FLAGS = --release
 release-1.1: signoff-1.1
+release-1.2: SIGNOFF_FLAGS = --release
+release-1.2: signoff-1.2

@@ -242,6 +242,8 @@ def main():
                         help="registers (glob on instance names) whose data cones hold the candidates")
     parser.add_argument("--signal", nargs="+", required=True,
                         help="RTL signals to find: NAME or NAME=EXPRESSION over other signals")
+    parser.add_argument("--probe", nargs="*", default=[],
+                        help="signals to report as --signal does, whose absence is no failure")
     parser.add_argument("--hold", nargs="*", default=[], help="inputs held at a value: NAME=0")
     parser.add_argument("--skip", type=int, default=20, help="cycles left out after the start")
     parser.add_argument("--output", required=True)
@@ -345,9 +347,10 @@ def main():
             source_rtl[net] = (register_name(name), inverted)
 
     targets = {}
-    for item in args.signal:
+    for item in args.signal + args.probe:
         name, _, expression = item.partition("=")
         targets[name] = expression or None
+    probes = {item.partition("=")[0] for item in args.probe}
     wanted = set(rtl for rtl, _ in source_rtl.values() if rtl) | {name for name, expression in targets.items() if not expression}
     for name, expression in targets.items():
         if expression:
@@ -432,7 +435,7 @@ def main():
         equal = [net for net in candidates if unknowns[net] == 0 and values[net] == value]
         complement = [net for net in candidates if unknowns[net] == 0 and values[net] == (~value & mask)]
         lines.append(f"{name}\thigh in {ones} of {count} cycles\tequal: {' '.join(equal) or '-'}\t"
-                     f"complement: {' '.join(complement) or '-'}")
+                     f"complement: {' '.join(complement) or '-'}" + ("\tprobe" if name in probes else ""))
         if not equal and not complement:
             known = [net for net in candidates if unknowns[net] == 0]
             nearest = min(known, key=lambda net: min(bin(values[net] ^ value).count("1"),
@@ -440,8 +443,8 @@ def main():
             if nearest:
                 distance = min(bin(values[nearest] ^ value).count("1"), bin(values[nearest] ^ ~value & mask).count("1"))
                 lines.append(f"#   nearest net {nearest} differs in {distance} cycles; "
-                             f"{len(order) - len(known)} nets of the cones are unknown somewhere")
-        if not equal and not complement:
+                             f"{len(candidates) - len(known)} nets of the cones are unknown somewhere")
+        if not equal and not complement and name not in probes:
             found = False
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
