@@ -160,3 +160,45 @@ equivalence-eco1-bad: EQUIVALENCE_HINTS = $(ECO_EQUIVALENCE_HINTS)
 equivalence-eco1-bad: EQUIVALENCE_NETLIST = $(BUILD)/final.v
 equivalence-eco1-bad: $(ECO_EQUIVALENCE)/reference.v $(BUILD)/final.v $(ECO_BUILD)/synth/1_synth.v
 	$(call eco_equivalence_job,bad,1,not equal)
+
+# Release 1.2: the final netlists of both revisions against the 1.2 RTL, and the 1.1 final netlist,
+# which must fail against it. The hints come from the 1.2 synthesis.
+ECO2_BUILD ?= build/eco2
+ECO2_EQUIVALENCE := $(ECO2_BUILD)/equivalence
+ECO2_EQUIVALENCE_HINTS := $(ECO2_BUILD)/synth/synth_stages
+
+.PHONY: equivalence-eco2-base equivalence-eco2-strip equivalence-eco2-bad
+
+$(ECO2_EQUIVALENCE)/reference.v: $(ECO2_BUILD)/src/applied.txt
+	@mkdir -p $(@D)
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) --threads $(EQUIVALENCE_THREADS) \
+	  --findings $(ECO2_EQUIVALENCE)/reference_findings.txt -o $@ $$(cat $(ECO2_BUILD)/src/files_root.f) \
+	  > $(ECO2_EQUIVALENCE)/reference.log 2>&1 || { tail -n 20 $(ECO2_EQUIVALENCE)/reference.log; exit 1; }
+
+define eco2_equivalence_job
+	rm -rf $(ECO2_EQUIVALENCE)/$(1)
+	$(EQUIVALENCE_JOB) --work $(ECO2_EQUIVALENCE)/$(1)
+	cd "$$(realpath $(ECO2_EQUIVALENCE)/$(1))" && \
+	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
+	  status=$$(cat exit_code); grep 'Verdict' run.log; \
+	  if [ "$$status" != $(2) ]; then echo "error: $(EQUIVALENCE_NETLIST) against the 1.2 RTL gave exit $$status, not $(2) ($(3))"; exit 1; fi
+endef
+
+equivalence-eco2-base: EQUIVALENCE_REFERENCE = $(ECO2_EQUIVALENCE)/reference.v
+equivalence-eco2-base: EQUIVALENCE_HINTS = $(ECO2_EQUIVALENCE_HINTS)
+equivalence-eco2-base: EQUIVALENCE_NETLIST = $(ECO2_BUILD)/base/final.v
+equivalence-eco2-base: $(ECO2_EQUIVALENCE)/reference.v $(ECO2_BUILD)/base/final.v $(ECO2_BUILD)/synth/1_synth.v
+	$(call eco2_equivalence_job,base,0,equal)
+
+equivalence-eco2-strip: EQUIVALENCE_REFERENCE = $(ECO2_EQUIVALENCE)/reference.v
+equivalence-eco2-strip: EQUIVALENCE_HINTS = $(ECO2_EQUIVALENCE_HINTS)
+equivalence-eco2-strip: EQUIVALENCE_NETLIST = $(ECO2_BUILD)/strip/final.v
+equivalence-eco2-strip: $(ECO2_EQUIVALENCE)/reference.v $(ECO2_BUILD)/strip/final.v $(ECO2_BUILD)/synth/1_synth.v
+	$(call eco2_equivalence_job,strip,0,equal)
+
+equivalence-eco2-bad: EQUIVALENCE_REFERENCE = $(ECO2_EQUIVALENCE)/reference.v
+equivalence-eco2-bad: EQUIVALENCE_HINTS = $(ECO2_EQUIVALENCE_HINTS)
+equivalence-eco2-bad: EQUIVALENCE_NETLIST = $(ECO_BUILD)/base/final.v
+equivalence-eco2-bad: $(ECO2_EQUIVALENCE)/reference.v $(ECO_BUILD)/base/final.v $(ECO2_BUILD)/synth/1_synth.v
+	$(call eco2_equivalence_job,bad,1,not equal)
