@@ -192,7 +192,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 # timing of a routed layout ($(1)) in both modes at the slow and fast corners, into folder $(2)
 define timing_reports
 	@mkdir -p $(2)
-	rm -f $(2)/timing.txt
+	rm -f $(2)/timing.txt $(2)/timing.new
 	for mode in func shift; do for corner in slow fast; do \
 	  sdc=$(FUNC_SDC); if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); fi; \
 	  TIMING_DB=$(BUILD)/$(1).odb TIMING_SPEF=$(BUILD)/$(1).spef TIMING_MODE=$$mode TIMING_SDC=$$sdc \
@@ -207,7 +207,7 @@ endef
 # clock insertion, skew and slew of a routed layout ($(1)) in both modes at every corner, into folder $(2)
 define clock_reports
 	@mkdir -p $(2)
-	rm -f $(2)/clocks.txt
+	rm -f $(2)/clocks.txt $(2)/clocks.new
 	for mode in func shift; do for corner in slow typical fast; do \
 	  sdc=$(FUNC_SDC); if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); fi; \
 	  CLOCK_DB=$(BUILD)/$(1).odb CLOCK_SPEF=$(BUILD)/$(1).spef CLOCK_MODE=$$mode CLOCK_SDC=$$sdc \

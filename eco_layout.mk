@@ -59,7 +59,7 @@ $(ECO1_OUT)/$(1)/check_route.txt: $(ECO1_OUT)/$(1)/reports/final/timing.txt scri
 # floorplan and scan targets on the routed layout, with the revision's utilization range
 $(ECO1_OUT)/$(1)/check_floorplan.txt: $(ECO1_OUT)/$(1)/final.odb scripts/check_floorplan.py flow/floorplan.toml
 	python3 scripts/check_floorplan.py --def $(ECO1_OUT)/$(1)/final.def --settings flow/floorplan.toml \
-	  --lef $(LEF_FILES) --stage routed --revision $(1) | tee $$@
+	  --lef $(LEF_FILES) --stage routed --revision $(1) $(STRIP_APPLIED_$(1)) | tee $$@
 
 # a pattern through every chain of the final netlist, spare flops included
 $(ECO1_OUT)/$(1)/scan_shift/result.txt: $(ECO1_OUT)/$(1)/final.odb scripts/scan_shift.py

@@ -8,6 +8,9 @@ STRIP_LOGS := $(STRIP_BUILD)/logs
 # of depth b holds them at 62% x b / (b - s); 80 um keeps that under 68% for the strip of 7.02 um.
 STRIP_BAND ?= 80
 
+# the floorplan check prints the strip that the revision applied
+STRIP_APPLIED_strip = --applied-strip $(STRIP_BUILD)/strip_height.txt
+
 STRIP_TIMED = /usr/bin/time -a -o $(STRIP_LOGS)/stage_times.txt -f "$(@F) %e s"
 STRIP_ENV = STRIP_BASE=$(STRIP_BASE) STRIP_BUILD=$(STRIP_BUILD) STRIP_HEIGHT=$(STRIP_BUILD)/strip_height.txt \
   STRIP_BAND=$(STRIP_BAND)
@@ -110,7 +113,7 @@ $(STRIP_FINAL_REPORTS)/clocks.txt: $(STRIP_BUILD)/final.odb scripts/clock_report
 # floorplan and scan targets on the routed strip layout, utilization within a point of 66%
 check-strip-floorplan: $(STRIP_BUILD)/final.odb
 	python3 scripts/check_floorplan.py --def $(STRIP_BUILD)/final.def --settings flow/floorplan.toml \
-	  --lef $(LEF_FILES) --stage routed --revision strip | tee $(STRIP_BUILD)/check_floorplan.txt
+	  --lef $(LEF_FILES) --stage routed --revision strip $(STRIP_APPLIED_strip) | tee $(STRIP_BUILD)/check_floorplan.txt
 
 # the strip's routing: no overflow, router marker or unrouted net, and no negative slack that is not pending
 check-strip-route: $(STRIP_ROUTE_REPORTS)/timing.txt

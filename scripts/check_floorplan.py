@@ -328,8 +328,30 @@ def check_pins(plan, args):
         problems.append("north pins are not AHB-Lite, clocks and resets, test from west to east")
     if problems:
         raise Failure(f"{len(problems)} problems, first: {problems[0]}")
-    return (f"{len(pins)} pins on their edges and layers, west and east below {limit:.3f} um "
-            f"(strip {plan.strip:.3f} um), order kept")
+    # the base reserves the planned strip; the strip revision has applied it, and its own core would
+    # give a smaller one
+    if args.revision == "base":
+        strip = f" (strip {plan.strip:.3f} um)"
+    elif args.applied_strip:
+        applied = read_applied_strip(args.applied_strip)
+        strip = f" (strip of {applied['strip_um']:.3f} um, {int(applied['strip_rows'])} rows, applied)"
+    else:
+        strip = ""
+    return f"{len(pins)} pins on their edges and layers, west and east below {limit:.3f} um{strip}, order kept"
+
+
+def read_applied_strip(path):
+    values = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) != 2:
+                raise Failure(f"{path}: unparsed line {line.strip()!r}")
+            values[fields[0]] = float(fields[1])
+    for key in ("strip_um", "strip_rows"):
+        if key not in values:
+            raise Failure(f"{path}: no {key}")
+    return values
 
 
 def check_macros(plan, args):
@@ -518,6 +540,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     parser.add_argument("--revision", choices=("base", "strip"), default="base")
+    parser.add_argument("--applied-strip", help="the strip revision's strip height report")
     parser.add_argument("--checks", nargs="+", choices=CHECKS, default=list(CHECKS))
     args = parser.parse_args()
 
