@@ -235,7 +235,7 @@ handoff: handoff-1.2
 
 # the rebuilt 1.0 and 1.1 layouts are the released ones
 RELEASE_HASHES := signoff/release_hashes.sha256
-check-release-hashes: $(BUILD)/final.def $(BUILD)/final.v $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v \
+check-release-hashes: $(BUILD)/final.odb $(BUILD)/final.v $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v \
   $(ECO1_OUT)/base/final.def $(ECO1_OUT)/base/final.v $(ECO1_OUT)/strip/final.def $(ECO1_OUT)/strip/final.v
 	sha256sum --check $(RELEASE_HASHES)
 
