@@ -10,6 +10,8 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # odb scripts in Python, and pictures
 LAYOUT_PYTHON = openroad -python -no_splash -exit
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+# highlighting needs the graphical session, drawn off screen
+LAYOUT_VIEWER_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 
 # simulation and equivalence
 SIMULATOR = poppy
