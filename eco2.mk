@@ -272,3 +272,14 @@ check-release-hashes-bad: check-release-hashes
 	if sha256sum --check --quiet $(ECO2_BUILD)/hashes_bad/release_hashes.sha256 > $(ECO2_BUILD)/hashes_bad/run.log 2>&1; then \
 	  echo "error: a changed hash passed"; exit 1; fi
 	grep FAILED $(ECO2_BUILD)/hashes_bad/run.log
+
+# picture of the 1.2 base around the fetch buffer, with the changed nets highlighted on the placed cells
+.PHONY: eco2_picture
+eco2_picture: runs/layout_eco2.png
+runs/layout_eco2.png: $(ECO2_BUILD)/base/final.odb flow/image.tcl
+	@mkdir -p $(ECO2_BUILD)/base/images
+	awk '$$1 == "changed" { print $$2 }' $(ECO2_BUILD)/base/reports/eco2_nets.txt > $(ECO2_BUILD)/base/images/changed_nets.txt
+	IMAGE_DEF=$(ECO2_BUILD)/base/final.def IMAGE_PNG=$(ECO2_BUILD)/base/images/changed.png IMAGE_POWER=0 IMAGE_ROUTING=0 \
+	IMAGE_RESOLUTION=0.04 IMAGE_AREA='36 58 74 112' IMAGE_HIGHLIGHT=$(ECO2_BUILD)/base/images/changed_nets.txt \
+	$(LAYOUT_VIEWER_GUI) flow/image.tcl > $(ECO2_BUILD)/base/logs/image_changed.log 2>&1
+	convert $(ECO2_BUILD)/base/images/changed.png -resize 700x -colors 128 -strip $@

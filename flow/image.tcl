@@ -16,4 +16,17 @@ if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING) == 0} {
   }
   lappend options -display_option [list "Instances/Physical/Fill cell" false]
 }
+# a window of the die in um, and nets to highlight, one name a line
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  lappend options -area $::env(IMAGE_AREA)
+}
+if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+  set stream [open $::env(IMAGE_HIGHLIGHT)]
+  foreach name [split [read $stream] "\n"] {
+    if {$name ne ""} {
+      select -type Net -name $name -highlight 0
+    }
+  }
+  close $stream
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_PNG)
