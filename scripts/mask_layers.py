@@ -146,13 +146,18 @@ def main():
 
     masks = [f"{names.get(layer, 'unknown')} ({layer})" for layer in sorted(changed, key=lambda number:
                                                                           order.index(number) if number in order else 999)]
-    below = [names.get(layer, str(layer)) for layer in changed if layer in front_end or layer not in names]
+    # Only the metals and the vias between them may change: every layer listed ahead of the first metal,
+    # and every other layer that is not a metal or a via above V0 (implants, threshold and boundary
+    # layers), must stay the same.
+    routing = {number for number in order[order.index(lowest[0]):]
+               if re.fullmatch(r"[MV]\d+", names[number]) and names[number] != "V0"}
+    below = [names.get(layer, str(layer)) for layer in changed if layer in front_end or layer not in routing]
     lines.insert(0, f"# layers that differ between {args.old} and {args.new}: {', '.join(masks) or 'none'}")
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(lines[0])
     if below:
-        raise Failure(f"layers below {args.first_metal} or unknown differ: {', '.join(sorted(set(below)))}")
+        raise Failure(f"layers below {args.first_metal}, or not metal or via, differ: {', '.join(sorted(set(below)))}")
     print(f"PASS masks: {len(changed)} layers differ, none below {args.first_metal}")
 
 
