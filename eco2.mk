@@ -237,7 +237,7 @@ handoff: handoff-1.2
 RELEASE_HASHES := signoff/release_hashes.sha256
 check-release-hashes: $(BUILD)/final.odb $(BUILD)/final.v $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v \
   $(ECO1_OUT)/base/final.def $(ECO1_OUT)/base/final.v $(ECO1_OUT)/strip/final.def $(ECO1_OUT)/strip/final.v
-	sha256sum --check $(RELEASE_HASHES)
+	sha256sum --check --strict $(RELEASE_HASHES)
 
 # The slot release of 1.2 rests on the last entry of a slot arriving only with the final beat of its
 # burst. A watch beside the bench checks that every load of an eighth entry finds its slot closed and
@@ -268,8 +268,8 @@ eco2-last-entry: $(ECO2_WATCH)/obj/watch
 # the hash check must fail on a list with one hash changed
 check-release-hashes-bad: check-release-hashes
 	@mkdir -p $(ECO2_BUILD)/hashes_bad
-	sed '1s/^./x/' $(RELEASE_HASHES) > $(ECO2_BUILD)/hashes_bad/release_hashes.sha256
-	if sha256sum --check --quiet $(ECO2_BUILD)/hashes_bad/release_hashes.sha256 > $(ECO2_BUILD)/hashes_bad/run.log 2>&1; then \
+	sed -E '1s/^0/1/;t;1s/^./0/' $(RELEASE_HASHES) > $(ECO2_BUILD)/hashes_bad/release_hashes.sha256
+	if sha256sum --check --strict --quiet $(ECO2_BUILD)/hashes_bad/release_hashes.sha256 > $(ECO2_BUILD)/hashes_bad/run.log 2>&1; then \
 	  echo "error: a changed hash passed"; exit 1; fi
 	grep FAILED $(ECO2_BUILD)/hashes_bad/run.log
 
