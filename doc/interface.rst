@@ -446,24 +446,28 @@ latency of 128 cycles unless stated, fold mask 0x7FF, one subrequest a cycle tak
 port, and a window that leaves out the start and the end of the traffic. The SoC needs 1,600
 subrequests per 1,000 cycles at a 256 B granule, also for one long list with the next
 command queued behind it, at list latencies of 128 and 192 cycles. Release 1.1 changes only
-how the list reads share the element buffer (see "List read-ahead" below).
+how the list reads share the element buffer (see "List read-ahead" below), and release 1.2
+only when a buffer slot is freed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 10 12 12 22
+   :widths: 38 10 10 10 10 22
 
    * - Traffic (run)
      - Granule
      - Release 1.0
      - Release 1.1
+     - Release 1.2
      - Limited by
    * - 48 commands of 32 elements of 4 KB, 16 requesters (workload)
      - 256 B
      - 2,448
      - 2,796
+     - 2,805
      - list reads at command boundaries
    * - one command of 256 elements of 4 KB, nothing queued behind it (single_list)
      - 256 B
+     - 3,601
      - 3,601
      - 3,601
      - channel conflicts between lanes
@@ -471,30 +475,38 @@ how the list reads share the element buffer (see "List read-ahead" below).
      - 4 KB
      - 228
      - 228
+     - 230
      - list reads, four burst slots
    * - the same list with a second command queued behind it (single_list)
      - 256 B
      - 1,828
      - 2,742
+     - 2,762
      - list reads, two or three burst slots
    * - the same, at a list latency of 192 cycles (single_list)
      - 256 B
      - 1,254
      - 1,882
+     - 1,891
      - list reads, two or three burst slots
-   * - one command of 256 elements of 1 KB, list latency 16 cycles, fold mask 0 (single_list)
+   * - one command of 1,536 elements of 1 KB, list latency 16 cycles, fold mask 0 (single_list)
      - 256 B
      - 3,555
      - 3,555
-     - one idle classifier cycle every eight elements
+     - 4,000
+     - classifier, one element a cycle (1.0 and 1.1: one idle cycle every eight elements)
    * - commands of 32 aligned 4 KB elements, list latency 16 to 24 cycles, fold mask 0 (aligned)
      - 256 B
+     - 4,000
      - 4,000
      - 4,000
      - lanes
 
 Release 1.0 figures are from the 1.0 bench and the single_list run of the 1.1 bench on the
 1.0 RTL; release 1.1 figures are from the 1.1 bench on the 1.1 RTL (``make eco1-bench``).
+The 1.2 bench reads a 1 KB list of 1,536 elements where the earlier benches read 256, and
+gives the same 3,555 on the 1.1 RTL (``make eco2-reason``); release 1.2 figures are from the
+1.2 bench on the 1.2 RTL (``make eco2-bench``).
 
 A list read alone keeps all four burst slots, 32 elements per round trip of about the list
 latency plus 12 cycles, or 0.228 elements a cycle at a latency of 128 cycles. At a 4 KB
@@ -503,10 +515,14 @@ but the fold gives every 4 KB element its own order of channels, and lanes that 
 channel wait for each other.
 
 With 1 KB elements the lanes need one element a cycle, which the classifier passes while the
-buffer holds the next one. A slot whose eight entries have all been read stays busy for one
-more cycle, and in that cycle no entry is offered, so the classifier passes eight elements
-every nine cycles: 4 x 8 / 9 = 3.555 subrequests a cycle. The list read is not the limit
-there: the figure is the same from a list latency of 4 to 24 cycles.
+buffer holds the next one. Up to release 1.1 a slot whose eight entries have all been read
+stays busy for one more cycle, and in that cycle no entry is offered, so the classifier
+passes eight elements every nine cycles: 4 x 8 / 9 = 3.555 subrequests a cycle. Release 1.2
+frees a slot in the cycle in which its eighth entry is read, and 1 KB elements then keep the
+lanes at 4,000 per 1,000 cycles at a list latency of 16 cycles, fold mask 0 and every
+channel ready, over a list of 1,536 elements (24 KB of list, six 4 KB pages). Four bursts of
+eight elements per round trip of about L + 12 cycles feed one element a cycle only up to a
+list latency of about 20 cycles, so at longer latencies the list read limits 1 KB elements.
 
 List read-ahead
 ~~~~~~~~~~~~~~~
