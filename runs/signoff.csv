@@ -119,3 +119,28 @@ murdochite_sgs_strip_eco1,synth_cells,98250
 murdochite_sgs_strip_eco1,timed_endpoints,79627
 murdochite_sgs_strip_eco1,utilization_pct,66.2214
 murdochite_sgs_strip_eco1,wire_length_um,831792
+murdochite_sgs_strip_eco2,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs_strip_eco2,bench_busy_bank_completion_to_retire_cycles,13
+murdochite_sgs_strip_eco2,bench_cmd_ready_after_reset_cycles,14
+murdochite_sgs_strip_eco2,bench_completion_to_retire_cycles,7
+murdochite_sgs_strip_eco2,bench_cycles,9177
+murdochite_sgs_strip_eco2,bench_single_list_subrequests_per_kcycle_1k,4000
+murdochite_sgs_strip_eco2,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs_strip_eco2,bench_single_list_subrequests_per_kcycle_256_queued,2762
+murdochite_sgs_strip_eco2,bench_single_list_subrequests_per_kcycle_256_queued_192,1891
+murdochite_sgs_strip_eco2,bench_single_list_subrequests_per_kcycle_4k,230
+murdochite_sgs_strip_eco2,bench_subrequests_per_kcycle,2805
+murdochite_sgs_strip_eco2,cell_area_um2,16393.9
+murdochite_sgs_strip_eco2,core_area_um2,35716.3
+murdochite_sgs_strip_eco2,die_area_um2,36546.9
+murdochite_sgs_strip_eco2,excepted_endpoints,406
+murdochite_sgs_strip_eco2,exceptions,11
+murdochite_sgs_strip_eco2,hold_slack_ns,0.008703
+murdochite_sgs_strip_eco2,max_delays_ns,0.952
+murdochite_sgs_strip_eco2,period_ns,0.952
+murdochite_sgs_strip_eco2,power_mw,223.859
+murdochite_sgs_strip_eco2,setup_slack_ns,0.028425
+murdochite_sgs_strip_eco2,synth_cells,97328
+murdochite_sgs_strip_eco2,timed_endpoints,79627
+murdochite_sgs_strip_eco2,utilization_pct,66.2214
+murdochite_sgs_strip_eco2,wire_length_um,832187
