@@ -6,7 +6,8 @@ The plan was reviewed twice against the requirements by reviewers who had no par
 simulation and in timing. Rows RL come from a reading of the landed layout scripts,
 constraints and run records, and each ends with its resolution. Rows ER are the review of the
 release 1.1 plan (the read-ahead change as an ECO with spare cells), and rows RR come from a
-reading of release 1.0 before it. Each row gives a case that failed, its severity, the fix now in
+reading of release 1.0 before it. Rows MR are the review of the release 1.2 plan (the 1 KB
+element rate as a change in metal alone), and rows RS come from a reading of release 1.1. Each row gives a case that failed, its severity, the fix now in
 the specification, and the testbench run (``+test=NAME``) with the cases that cover it, or
 the flow run. A case is named by its label, which the testbench prints as a ``CASE`` line
 when the case starts. The protocol models are run by ``make model``.
@@ -367,4 +368,89 @@ when the case starts. The protocol models are run by ``make model``.
        net dont_touch during its repair, as the specification states where it describes the
        ECO. The 1.0 ECO stage is frozen with 1.0 and stays as it is.
      - ECO report of both 1.1 revisions (18 and 26 nets changed by the repair)
-
+   * - MR-1
+     - The slack of the changed paths "on the 1.1 parasitics" leaves out the new wires, as the
+       1.1 patch check did. Spares cannot move, a leg of about 50 um adds some 55 ps at the
+       slow corner, and the 1.1 layouts keep 29.2 ps (base) and 28.4 ps (strip) of setup
+       slack with no sizing allowed afterwards.
+     - serious
+     - Each candidate spare choice is routed and extracted on a scratch copy of the 1.1
+       database, and its changed paths timed at the slow and fast corners with the sign-off
+       derates and uncertainty, before the layout work. The choice of record is the best of
+       six on each revision: +52.3 ps (base) and +62.7 ps (strip) of setup through the
+       changed nets, with the worst of each design unchanged. The first form of the change
+       missed by 248 to 270 ps in every trial and was replaced (see MR-5).
+     - ``make eco2-trial`` (run record "Release 1.2: the 1 KB element rate in metal
+       alone"); whole sign-off runs of both 1.2 revisions
+   * - MR-2
+     - Applying the 1.2 patch to the 1.1 copy makes make resynthesize "1.1" from the 1.2 RTL,
+       so the 1.1 bench and sign-off run 1.2 logic and signoff-1.1 fails equivalence
+       against the released netlists, and no copy with the 1.1 RTL and the 1.2 bench is left
+       for the reason run.
+     - serious
+     - Fixed. The 1.2 patches go to copies of their own: ``build/eco2/src`` (both 1.1
+       patches, then the 1.2 patches, with its own design file) and ``build/eco2/src_1_1_logic``
+       (the 1.1 RTL with the 1.2 bench). The 1.1 copy, its synthesis and its configurations
+       are unchanged, and the rebuilt 1.0 and 1.1 final DEFs and netlists are checked against
+       their released hashes.
+     - ``make eco2-reason`` (fails on the 1.1 logic as it must); ``make check-release-hashes``
+   * - MR-3
+     - The incremental route moved 32 unchanged nets on the base and 64 on the strip in 1.1,
+       one a clock leaf; with 8.7 ps of hold left, a miss on such a net had no permitted
+       repair.
+     - minor
+     - Repair is allowed on the changed nets and the nets the router moved, by other spares,
+       spare buffers and rerouting. None was needed. The base rerouted its 25 changed nets and
+       no other, the strip its 25 and one more (``_090322_``), and no clock net on either.
+     - ECO net report of both 1.2 revisions; whole sign-off runs
+   * - MR-4
+     - "1 KB elements sustain 4,000" is false at the workload's 128-cycle list latency (about
+       910 per 1,000 cycles from four bursts per round trip), and the bench case ran at 16
+       cycles, fold mask 0, within one 4 KB page of list.
+     - minor
+     - Fixed. The specification states the requirement with its conditions (list latency 16
+       cycles, fold mask 0, every channel ready, at least 1,024 elements measured) and
+       derives the 20-cycle bound beside condition 2. The bench's 1 KB list holds 1,536
+       elements over six 4 KB pages and measures 1,152, with a floor of 4,000.
+     - bench single_list, 1 KB case: 3,555 on the 1.1 logic (fails), 4,000 on the 1.2 logic
+   * - MR-5
+     - "Closed and fully read" has no name in the 1.1 RTL, the correspondence script compares
+       named signals bitwise, so the term may come out constant or not be found, and
+       rebuilding four 4-bit compares takes about 16 XOR2 where the fetch groups hold 8.
+     - minor
+     - The term was given bit by bit (``!open_q[s]`` and the XNOR of each bit pair of
+       ``read_q[s]`` and ``fill_q[s]``). No net carries it in either netlist; two nets a slot
+       carry the halves of its complement, but they arrive too late for the match path (MR-1).
+       The change of record frees the slot as its last entry is read. Its term,
+       ``load && oldest_slot == s && &read_q[s][2:0]``, is given as products of named bits:
+       ``load``, each slot's select and last entry and ``rst`` each have nets in both
+       netlists, the read enable has none, and the term is rebuilt from those nets with three
+       spare gates a slot, twelve in all, six from each of groups 13 and 27.
+     - patch point files of both 1.1 netlists; equivalence of both 1.2 final netlists to the
+       1.2 RTL (proved). The 1.1 final netlist against the 1.2 RTL must end not equal, but
+       the checker ends undecided on it (exit 2) in every setting tried, so that check is
+       open and stands in ``signoff/pending``
+   * - RS-1
+     - The bench set no floor on the workload rate: a hand-made fault that swaps the two list
+       readers' roles passed every bench run while the workload fell to about 2,160.
+     - serious
+     - Fixed. Every rate of the specification is a floor in the 1.2 bench. The fault
+       (``eco/fault_reader_swap.patch``) still passes all twelve runs of the 1.1 bench at
+       2,168, and the 1.2 bench stops it on the workload floor alone.
+     - ``make eco2-fault`` (in CI)
+   * - RS-2
+     - On the strip revision the floorplan check printed a strip of 6.749 um, recomputed from
+       the already shrunk core, while the strip is 7.02 um (26 rows).
+     - minor
+     - Fixed. On the strip revision the check prints the strip from the revision's own strip
+       height report ("strip of 7.020 um, 26 rows, applied"), or no strip where none is given.
+       The base prints the strip it reserves (7.170 um, the planned 6% share).
+     - floorplan check of both revisions (``check-strip-floorplan``, the 1.1 and 1.2 checks)
+   * - RS-3
+     - A stopped report run of the 1.0 Makefile left ``timing.new`` behind, and the next run
+       appended to it.
+     - minor
+     - Fixed. The timing and clock report macros remove ``timing.new`` and ``clocks.new``
+       before they start. A run over a folder that held a partial line wrote four lines and no
+       more.
+     - ``reports/final/timing.txt`` of the 1.2 base, made over a planted partial file

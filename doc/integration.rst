@@ -547,3 +547,99 @@ pass the same three checks before their manifest is written. The chip team can t
 exchange a 1.0 set for the 1.1 set of the same revision. The figures that rest on the SRAM
 views are estimates in release 1.1 as well. Whether each 1.1 revision is signed off is
 stated in the README and in the run records.
+
+Release 1.2
+-----------
+
+Release 1.2 frees an element buffer slot in the cycle in which its last entry is read, one
+cycle earlier than 1.1, so that a list of 1 KB elements keeps the lanes at the full rate. It
+is a change in metal alone on the 1.1 layout of each revision: twelve spare gates of release
+1.1 are connected, and no cell is added, removed, moved or resized, fill and ties included.
+The ports, pins, outline, timing budgets, registers and scan chains are those of 1.1. What a
+peer sees change is the sustained rate and, slightly, the order of list reads, since a slot
+can take the next burst one cycle sooner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - ports, pins and their layers, outline, supply straps, M8 and M9
+     - the same
+   * - cells and their places, fill and tie cells included
+     - the same; twelve spare gates take inputs and drive loads
+   * - clocks, resets, port budgets, constraints of both modes
+     - the same
+   * - registers and scan chains
+     - the same; no spare flop is used
+   * - sustained subrequest rates
+     - 4,000 on 1 KB elements at a list latency of 16 cycles (1.1: 3,555), the others a
+       little higher, as given in "Subrequest rate" of the interface specification
+
+Spares used
+~~~~~~~~~~~
+
+Each slot's term uses a NAND2, a NOR2 and an AOI22 or OAI22 of one group. The groups are
+those of release 1.1 ("Spare cells" above), and both revisions use groups 13 and 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Slot
+     - Group
+     - Cells
+   * - base
+     - 0
+     - 27
+     - ``spare_27_NAND2x1``, ``spare_27_NOR2x1``, ``spare_27_AOI22x1``
+   * - base
+     - 1
+     - 13
+     - ``spare_13_NAND2x1``, ``spare_13_NOR2x1``, ``spare_13_AOI22x1``
+   * - base
+     - 2
+     - 27
+     - ``spare_27_NAND2x2``, ``spare_27_NOR2x2``, ``spare_27_OAI22x1``
+   * - base
+     - 3
+     - 13
+     - ``spare_13_NAND2x2``, ``spare_13_NOR2x2``, ``spare_13_OAI22x1``
+   * - strip
+     - 0
+     - 13
+     - ``spare_13_NAND2x1``, ``spare_13_NOR2x1``, ``spare_13_AOI22x1``
+   * - strip
+     - 1
+     - 13
+     - ``spare_13_NAND2x2``, ``spare_13_NOR2x2``, ``spare_13_OAI22x1``
+   * - strip
+     - 2
+     - 27
+     - ``spare_27_NAND2x1``, ``spare_27_NOR2x1``, ``spare_27_AOI22x1``
+   * - strip
+     - 3
+     - 27
+     - ``spare_27_NAND2x2``, ``spare_27_NOR2x2``, ``spare_27_OAI22x1``
+
+In both revisions groups 13 and 27 keep INVx1, INVx2, BUFx2, BUFx3, XOR2x1, XOR2x2 and
+their TIELOx1, and have no spare flop. The other 34 groups are untouched, with every cell of
+the table in "Spare cells" and the 18 spare flops of the even groups. The used gates stay
+dont_touch, with every input connected.
+
+Masks
+~~~~~
+
+The GDS of each 1.2 revision differs from its 1.1 GDS on these layers, and on no other
+(``make eco2-masks``): M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. A respin
+with the metal-only change remakes these thirteen masks. Every layer below M1 is the same,
+as are V7, M8, V8, M9 and the pin shapes. M1 counts as changed because the new vias to the cell pins
+carry M1 landing shapes; the M1 shapes of the cells themselves do not change.
+
+Hand-off views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also builds the 1.2 views of both revisions, under ``build/handoff/base_1.2/``
+and ``build/handoff/strip_1.2/``, with the same files, names and checks as the 1.0 and 1.1
+views. Whether each 1.2 revision is signed off is stated in the README and in the run
+records.

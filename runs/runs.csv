@@ -22,3 +22,5 @@ clean_base,e3a6de9 (clean checkout; make signoff),signoff,0.0298,0.000,0.0087,0,
 clean_strip,e3a6de9 (clean checkout; make signoff),signoff,0.0278,0.000,0.0087,0,0,16335,same make signoff run: SIGNOFF PASS; 30 checks; record check equal; final DEF and netlist byte for byte those of release_strip
 clean_eco1_base,e3a6de9 (clean checkout; make signoff),signoff,0.0292,0.000,0.0087,0,0,16356,same make signoff run: SIGNOFF PASS; 30 checks; frozen 0 changes with 504 cells added and 183 nets rerouted; final DEF and netlist byte for byte those of release_eco1_base
 clean_eco1_strip,e3a6de9 (clean checkout; make signoff),signoff,0.0284,0.000,0.0087,0,0,16394,same make signoff run: SIGNOFF PASS; 30 checks; frozen 0 changes with 509 cells added and 223 nets rerouted; final DEF and netlist byte for byte those of release_eco1_strip; the whole make signoff took 335 minutes
+eco2_record_base,401f8cd,signoff,0.0289,0.000,0.0087,0,0,16356,first whole run of release 1.2 base with --record: SIGNOFF PASS; 29 checks; frozen against 1.1 0 changes with 0 cells added removed resized or moved and 25 nets rerouted; 1 KB rate 4000; 12 spare gates connected
+eco2_record_strip,401f8cd,signoff,0.0284,0.000,0.0087,0,0,16394,first whole run of release 1.2 strip with --record: SIGNOFF PASS; 29 checks; frozen against 1.1 0 changes with 0 cells added removed resized or moved and 26 nets rerouted; 1 KB rate 4000; 12 spare gates connected

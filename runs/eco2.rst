@@ -1,0 +1,236 @@
+Release 1.2: the 1 KB element rate in metal alone
+=================================================
+
+Release 1.2 makes a list of 1 KB elements at a 256 B granule sustain 4,000 subrequests per
+1,000 cycles (list latency 16 cycles, fold mask 0, every channel ready), where releases 1.0
+and 1.1 give 3,555. The change is made on the final 1.1 database of each revision by
+reconnecting spare cells of release 1.1, with no cell added, removed, moved or resized. The
+figures below come from the runs of commit 401f8cd unless a row says otherwise.
+
+Reason
+------
+
+The 1.2 bench (``eco/bench_1_2.patch``) states every rate of the specification as a floor
+that fails its run, and reads a 1 KB list of 1,536 elements, of which 1,152 are measured.
+On the 1.1 logic (``make eco2-reason``) the single_list run alone fails::
+
+   single_list   FAIL    0.3 s  ERROR 9149 [256 1k 16 0]: 3555 subrequests per 1000 cycles, expected at least 4000
+   11 passed, 1 failed
+
+A hand-made fault that takes the younger list reader for the current one
+(``eco/fault_reader_swap.patch``, applied after the 1.2 RTL patch) passes all twelve runs of
+the 1.1 bench, with the workload at 2,168. The 1.2 bench stops it on the workload floor
+alone (``make eco2-fault``)::
+
+   workload      FAIL    0.6 s  ERROR 9824 [workload]: 2168 subrequests per 1000 cycles, expected at least 2400
+   11 passed, 1 failed
+
+The change
+----------
+
+A slot whose eight entries have been read stays in the classifier's match for one more
+cycle in 1.1, in which no entry is offered. The first form of the change took such a slot
+out of the match: ``!open_q[s] && read_q[s] == fill_q[s]`` masked into the busy term of each
+slot's match gate. Neither 1.1 netlist has a net for that term, but each has two nets whose
+OR is its complement (``open_q | bit 1 differs`` and ``bit 0, 2 or 3 differs``), so one spare
+AOI22 or OAI22 a slot would have built it. Trial routes on scratch copies of the base gave
+-247.6, -265.8 and -269.6 ps of setup through the changed paths for three spare choices. The
+two nets come from slow regular-threshold compare logic of the busy register, which arrives
+about 690 ps after the clock edge, against about 460 ps that the match path to the head
+register allows. These trials were made with an earlier form of the patch script, which is
+not kept.
+
+The change of record frees the slot one cycle earlier instead: ``busy_q[s]`` falls in the
+cycle in which the slot's eighth entry is loaded into the head register,
+``load && oldest_slot == s && &read_q[s][2:0]``. The last entry of a slot is written only by
+the final beat of a burst, which also closes the slot, so a slot is always closed and full
+when its last entry is read. A watch beside the bench checks this on every such load
+(``make eco2-last-entry``: 192, 328, 832, 40, 254 and 45 loads in the workload, single_list,
+aligned, random, latency and link_guard runs, none failing; the same watch inverted reports
+all 832 loads of the aligned run). A slot of a short or cancelled burst still leaves one
+cycle after its last read, as in 1.1.
+
+The patch
+---------
+
+The patch point files of both 1.1 netlists (``make eco2-patch-point``, from RTL runs of the
+1.1 logic) give one or more nets for the buffer's ``load``, each slot's select
+(``oldest_slot == s``) and the complement of its last entry (``&read_q[s][2:0]``), and for
+``rst``. The release term and the read enable ``load && oldest_slot == s`` have no net in
+either netlist. Each slot's register ``busy_q[s]`` takes its data from a gate with ``!rst``
+on one input, and that input moves to three spare gates::
+
+   nand     NAND2 (load, select)
+   nor      NOR2 (nand, !last)
+   release  AOI22 or OAI22 (rst, nor), giving !rst & !(load & select & last)
+
+That is twelve gates for the four slots, six from each of two groups. Of the candidate nets
+for a signal, the patch takes the one with a pin nearest the spare, and for ``rst`` the one
+nearest the register, since a far branch of the core reset tree also times the ports. The
+first trials took a far reset branch and moved the worst path of the base, a reset path to
+``ch5_cpl_ready``, from +27.0 to -1.7 ps.
+
+Spare choice
+------------
+
+Each candidate of ``eco/spare_trials_1_2.tsv`` was routed and extracted on a scratch copy of
+the 1.1 database, and its changed paths timed at the slow and fast corners with the
+sign-off derates and the clock uncertainty of the constraints (``make eco2-trial``). The
+table gives the worst setup at the slow corner and hold at the fast corner through every
+changed net, the worst of the whole design, and the routed length of the new nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Groups
+     - Base setup / hold (ps)
+     - Base new wire (um)
+     - Strip setup / hold (ps)
+     - Strip new wire (um)
+   * - c1
+     - 7, 27
+     - +4.6 / +79.9
+     - 105.7
+     - -3.4 / +80.3
+     - 112.9
+   * - c2
+     - 7, 27
+     - +28.4 / +82.8
+     - 101.8
+     - +21.4 / +83.2
+     - 109.2
+   * - c3
+     - 27, 30
+     - -18.9 / +82.7
+     - 129.5
+     - -19.1 / +83.3
+     - 129.9
+   * - c4
+     - 13, 27
+     - +46.1 / +88.0
+     - 147.8
+     - +55.2 / +87.5
+     - 140.0
+   * - c5
+     - 13, 27
+     - +45.7 / +88.0
+     - 147.4
+     - +62.7 / +88.0
+     - 139.6
+   * - c6
+     - 13, 27
+     - +52.3 / +88.0
+     - 148.0
+     - +55.2 / +88.0
+     - 139.8
+
+The choice of record (``eco/spares_1_2.tsv``) is c6 on the base and c5 on the strip, the
+best of each revision; ``scripts/spare_trial.py`` fails if the file names another, and was
+seen to fail on a file that names c4 for the base. Group 27 lies about 12 um from the logic
+of the slot match and group 13 about 30 um, yet the pairs with group 13 leave the most slack.
+Why group 7, about 16 um away, leaves less was not traced.
+
+The ECO
+-------
+
+``make eco2-base eco2-strip`` runs ``flow/eco2.tcl`` on each 1.1 ``final.odb``: the patch, an
+incremental global route of the changed nets on M2 to M7 and a detailed route, then a check
+that every cell of 1.1 has its master, place, orientation and status. Nothing is repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Strip
+   * - spare gates used
+     - 12 (groups 13 and 27)
+     - 12 (groups 13 and 27)
+   * - nets changed, rerouted, rerouted without a change, clock nets rerouted
+     - 25, 25, 0, 0
+     - 25, 26, 1 (``_090322_``), 0
+   * - worst setup through a changed net, slow corner
+     - +52.3 ps
+     - +62.7 ps
+   * - worst setup and hold of the design, 1.1 and 1.2 (ECO session)
+     - +27.0 / +9.0 and +27.1 / +9.0 ps
+     - +24.5 / +9.0 and +24.5 / +9.0 ps
+   * - router markers, overflow, unrouted nets
+     - 0, 0, 0
+     - 0, 0, 0
+
+Own checks
+----------
+
+Run on both revisions of commit 401f8cd by ``make eco2-checks``, the equivalence targets and
+``make handoff-1.2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Strip
+   * - timing reports, worst setup and hold of every mode and corner
+     - +26.7 ps (func, slow), +9.0 ps (fast)
+     - +24.5 ps (func, slow), +9.0 ps (fast)
+   * - route check (overflow, router markers, unrouted nets, negative slack)
+     - passed
+     - passed
+   * - clock-path slew, every corner and mode, limit 75 ps
+     - 67.7 ps
+     - 67.9 ps
+   * - floorplan and scan targets
+     - 7 of 7
+     - 7 of 7, "strip of 7.020 um, 26 rows, applied"
+   * - scan shift through every chain, spare flops included
+     - SCAN SHIFT PASS, 18,506 flops
+     - SCAN SHIFT PASS, 18,506 flops
+   * - layers that differ from the 1.1 GDS
+     - M1 to M7 and V1 to V6; none below M1
+     - M1 to M7 and V1 to V6; none below M1
+   * - final netlist against the 1.2 RTL
+     - EQUIVALENT (exit 0)
+     - EQUIVALENT (exit 0)
+   * - hand-off views (LEF, Liberty of each corner, SPEF, SDC, GDS and their checks)
+     - written, checks passed
+     - written, checks passed
+
+The pin comparison of the two 1.2 revisions passes: the north edge moved south by 7.020 um
+with its 152 pins in order on their layers, and no west or east pin moved. The four-state
+reset check of the 1.2 RTL passes (``make eco2-xprop-reset``). The mask comparison was seen
+to fail on the 1.1 base and strip streams, whose front-end layers differ
+(``make eco2-masks-bad``). The rebuilt 1.0 and 1.1 final DEFs and netlists match
+``signoff/release_hashes.sha256`` (``make check-release-hashes``), and the check fails on a
+list with one hash changed.
+
+The 1.1 netlist against the 1.2 RTL
+-----------------------------------
+
+The 1.1 final netlist of the base must end not equal to the 1.2 RTL
+(``make equivalence-eco2-bad``, which passes only on exit 1). The checker ends undecided
+instead. The first setting is the make target; the others were tried by hand on copies of
+its job folder, and are not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Verdict
+   * - registers free (mode replace), hints of the 1.2 synthesis, as for the other jobs
+     - INCONCLUSIVE (exit 2): no relation between the registers was found
+   * - the same with the hints of the 1.1 synthesis
+     - INCONCLUSIVE (exit 2), the same diagnosis
+   * - registers paired one to one (mode strict)
+     - INCONCLUSIVE (exit 2): registers without partner
+   * - mode replace from the reset (core_rst_n and hresetn low for four ticks)
+     - INCONCLUSIVE (exit 2): the wall budget of 1,800 s ran out
+
+The 1.2 base netlist with only slot 0's moved pin put back on ``!rst`` also ends undecided
+(exit 2) in the first setting. The difference lies in one register's next state, and it
+reaches a port only after a list burst has been written and read, which the checker does not
+find. The check stays as it is, failing: ``make signoff`` runs it as a listed miss, and it
+stands in ``signoff/pending``. What shows that the 1.1 logic is not the 1.2 logic is the 1.2
+bench, whose 1 KB floor fails on the 1.1 RTL; no gate-level run of the 1.1 netlist on the
+1.2 bench was made.
