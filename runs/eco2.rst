@@ -164,7 +164,7 @@ Own checks
 ----------
 
 Run on both revisions of commit 401f8cd by ``make eco2-checks``, the equivalence targets and
-``make handoff-1.2``:
+``make handoff-1.2``, and the mask comparison again with the script of commit 41f34d8:
 
 .. list-table::
    :header-rows: 1

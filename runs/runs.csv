@@ -24,3 +24,4 @@ clean_eco1_base,e3a6de9 (clean checkout; make signoff),signoff,0.0292,0.000,0.00
 clean_eco1_strip,e3a6de9 (clean checkout; make signoff),signoff,0.0284,0.000,0.0087,0,0,16394,same make signoff run: SIGNOFF PASS; 30 checks; frozen 0 changes with 509 cells added and 223 nets rerouted; final DEF and netlist byte for byte those of release_eco1_strip; the whole make signoff took 335 minutes
 eco2_record_base,401f8cd,signoff,0.0289,0.000,0.0087,0,0,16356,first whole run of release 1.2 base with --record: SIGNOFF PASS; 29 checks; frozen against 1.1 0 changes with 0 cells added removed resized or moved and 25 nets rerouted; 1 KB rate 4000; 12 spare gates connected
 eco2_record_strip,401f8cd,signoff,0.0284,0.000,0.0087,0,0,16394,first whole run of release 1.2 strip with --record: SIGNOFF PASS; 29 checks; frozen against 1.1 0 changes with 0 cells added removed resized or moved and 26 nets rerouted; 1 KB rate 4000; 12 spare gates connected
+eco2_release_base,401f8cd,signoff,0.0289,0.000,0.0087,0,0,16356,release run of release 1.2 base with the release bars and signoff/pending empty: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 changes

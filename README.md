@@ -18,7 +18,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Two releases are delivered, each in two revisions: the base outline, and the strip revision,
+Three releases are delivered, each in two revisions: the base outline, and the strip revision,
 whose north edge moves south by 7.02 um (26 rows) for the grown host interface block. The
 strip revision is made by a script on the routed base database, not by a new run of the
 flow.
@@ -27,18 +27,26 @@ Release 1.0 (RTL of commit a491760) is signed off in both revisions. Release 1.1
 list fetch's read-ahead, so that one long list with the next command queued keeps at least
 1,600 subrequests per 1,000 cycles at list latencies of 128 and 192 cycles, where 1.0 gives
 1,254 at 192 cycles. It is an ECO on the closed 1.0 layouts of both revisions, with 36 groups
-of spare cells for later changes in metal alone. Its RTL and bench changes are patches in
-`eco/` that make applies to a copy, so the 1.0 sources, flow and strip script stay as they
-are and make still rebuilds both 1.0 databases. Both 1.1 revisions are signed off: SIGNOFF
-PASS with the release bars for `murdochite_sgs_eco1` and `murdochite_sgs_strip_eco1` (30
-checks each), and the project's own checks pass on both.
+of spare cells for later changes in metal alone, and both 1.1 revisions are signed off with
+the release bars. Release 1.2 frees an element buffer slot as its last entry is read, so a
+list of 1 KB elements sustains 4,000 subrequests per 1,000 cycles where 1.0 and 1.1 give
+3,555. It is a change in metal alone on both 1.1 layouts that connects twelve spare gates and
+changes no cell. Both 1.2 revisions pass sign-off (SIGNOFF PASS for
+`murdochite_sgs_eco2` and `murdochite_sgs_strip_eco2`, 29 checks each); the base also passes with the release bars, while the strip's release run is still open,
+and the project's own checks pass on both but one, listed below.
 
-`make signoff` was run once as one command on a clean checkout of commit e3a6de9 with an
-empty build folder: it rebuilt both revisions of both releases, passed every own check and
-ended with exit 0 in 335 minutes, with SIGNOFF PASS on all four configurations and the
-figures of `runs/signoff.csv`; its final DEFs and netlists are byte for byte those of the
-release runs (run record [Both releases from a clean checkout](runs/clean_signoff.rst)). Nothing stands in
-[signoff/pending](signoff/pending).
+The RTL and bench changes of 1.1 and 1.2 are patches in `eco/` that make applies to copies,
+so the 1.0 sources, flow and strip script stay as they are, and make still rebuilds the 1.0
+and 1.1 databases: `make signoff` checks their final DEFs and netlists against the released
+hashes. `make signoff` was run once as one command on a clean checkout of commit e3a6de9,
+before release 1.2 (run record [Both releases from a clean checkout](runs/clean_signoff.rst));
+the same for the present `make signoff` has not been run yet.
+
+Open, in [signoff/pending](signoff/pending): the release run of the 1.2 strip revision, the
+single `make signoff` run from a clean checkout that includes release 1.2, and the check that
+the 1.1 final netlist does not pass against the 1.2 RTL, on which the equivalence checker ends
+undecided (run record [Release 1.2: the 1 KB element rate in metal alone](runs/eco2.rst)).
+These rows were listed after the base's release run, which ran with the list empty.
 
 ## Release 1.0
 
@@ -157,8 +165,72 @@ runs, and (F) marks the project's own checks on the same layouts.
 | placed instances | | 117,875 | 118,297 (F) | |
 
 A list of 1 KB elements gives 3,555 rather than the 4,000 that the plan's element-length
-condition implies, in both releases: a buffer slot stays busy one cycle after its last entry
-has been read. Release 1.1 changes only the read-ahead rule, so this stays as a known limit.
+condition implies, in releases 1.0 and 1.1: a buffer slot stays busy one cycle after its last
+entry has been read. Release 1.1 changes only the read-ahead rule; release 1.2 removes this
+limit.
+
+## Release 1.2
+
+Release 1.2 frees an element buffer slot in the cycle in which its last entry is read, so a
+list of 1 KB elements at a 256 B granule keeps the lanes at 4,000 subrequests per 1,000
+cycles (list latency 16 cycles, fold mask 0, every channel ready), where 1.0 and 1.1 give
+3,555. It is a change in metal alone on the 1.1 layout of each revision: twelve spare gates
+of release 1.1 (groups 13 and 27) are connected, no cell is added, removed, moved or resized,
+fill and ties included, and the 25 changed nets are routed again on M2 to M7. The RTL and bench changes
+are patches in `eco/` (`rtl_1_2.patch`, `bench_1_2.patch`) that make applies after the 1.1
+patches to copies of their own under `build/eco2/`, so the 1.0 and 1.1 sources, copies,
+syntheses and configurations are unchanged. The change, the spare trials and the ECO are
+described in [runs/eco2.rst](runs/eco2.rst); the configurations are
+`signoff/murdochite_sgs_eco2.toml` and `signoff/murdochite_sgs_strip_eco2.toml`, and the
+integration notes list the spares used and left and the masks that change.
+
+![Release 1.2 base around the fetch buffer, changed nets highlighted](runs/layout_eco2.png)
+
+`make eco2-base eco2-strip` makes both revisions from the 1.1 final databases, with the spare
+choice of `eco/spares_1_2.tsv`, which `make eco2-trial` checks against trial routes of every
+candidate in `eco/spare_trials_1_2.tsv`. `make signoff-1.2` runs the own checks and the
+sign-off command on both configurations, and `make signoff` does so after rebuilding every
+layout of the three releases and checking the 1.0 and 1.1 final DEFs and netlists against
+their released hashes (`signoff/release_hashes.sha256`).
+
+Sign-off runs ([runs/release_1_2.rst](runs/release_1_2.rst)), with the configurations of
+commit 401f8cd on its layouts: `murdochite_sgs_eco2` SIGNOFF PASS (29 checks passed) and
+`murdochite_sgs_strip_eco2` SIGNOFF PASS (29 checks passed), each a recording run.
+With the release bars, the base passed again (`murdochite_sgs_eco2` SIGNOFF PASS, 30 checks
+passed, its record check equal to the recording run); the release run of the strip revision was started after it and had not ended when this
+commit was made, so the strip's release bars are still open. Both frozen checks read 0 cells added, removed, moved and resized against
+the 1.1 layout (25 and 26 nets rerouted), the setup slack is +28.9 ps (base) and +28.4 ps
+(strip) and the hold slack +8.7 ps, coverage is 100% and the mutants 30 of 30 and 20 of 20.
+The 1.1 final netlist against the 1.2 RTL ends undecided in the equivalence checker rather
+than proved unequal, and stands in [signoff/pending](signoff/pending).
+
+Targets against measured results of release 1.2, from the runs of commit 401f8cd (layouts,
+bench and own checks) and the sign-off runs named above; (F) marks the project's own checks.
+
+| Target | Limit | Base 1.2 | Strip 1.2 | State |
+|---|---|---|---|---|
+| 1 KB elements, list latency 16 cycles | at least 4,000, over at least 1,024 elements | 4,000 over 1,152 elements (1.1: 3,555, which fails the floor) | same RTL | met |
+| workload | at least 2,400 | 2,805 | same RTL | met |
+| aligned case | 4,000 | 4,000 | same RTL | met |
+| one long list, next command queued, 256 B | at least 1,600 at 128 and 192 cycles | 2,762 and 1,891 | same RTL | met |
+| change in metal alone | no cell added, removed, moved or resized; fill and ties kept | 0 cell changes (F); 12 spare gates connected | 0 cell changes (F); 12 spare gates connected | met |
+| nets changed, rerouted, rerouted without a change, clock nets | stated | 25, 25, 0, 0 (F) | 25, 26, 1, 0 (F) | |
+| layers that differ from 1.1 | none below M1 | M1 to M7, V1 to V6 (F) | M1 to M7, V1 to V6 (F) | met |
+| clk_core period | 952 ps | setup slack +26.7 ps (F) | setup slack +24.5 ps (F) | met |
+| hold, every mode and corner | 0 ps | +9.0 ps worst (F) | +9.0 ps worst (F) | met |
+| changed paths, trial routes | spares chosen by slack | +52.3 ps setup, best of six (F) | +62.7 ps setup, best of six (F) | met |
+| clock-path slew | 75 ps, every corner and mode | 67.7 ps (F) | 67.9 ps (F) | met |
+| equivalence | final netlist to the 1.2 RTL | proved (F) | proved (F) | met |
+| scan chains | shift through each, spare flops included | 1,219 to 1,220 and 211; shift passes (F) | shift passes (F) | met |
+| pin comparison of the 1.2 revisions | west, south, east unmoved; north in order | | passes (F) | met |
+| router violations, overflow, unrouted nets | none | none (F) | none (F) | met |
+| frozen against 1.1, sign-off | base layers, ports, pins, pin order, outline, M8, M9 | 0 changes; 0 cells added, removed, moved, resized; 25 nets rerouted | 0 changes; 0 cells added, removed, moved, resized; 26 nets rerouted | met |
+| clk_core period and hold, sign-off | 952 ps; 0 ps | setup +28.9 ps, hold +8.7 ps | setup +28.4 ps, hold +8.7 ps | met |
+| static IR drop, sign-off | at most 3% | 1.55% (estimate) | 1.55% (estimate) | met |
+| router DRC, DRC, LVS, sign-off | none | none | none | met |
+| utilization goal, sign-off | 61 to 63% base, 65 to 67% strip | 62.19% | 66.22% | met |
+| coverage, mutants on the 1.2 logic | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | same bench | met |
+| 1.1 final netlist against the 1.2 RTL (F) | not equal | undecided (exit 2), not proved unequal | | open |
 
 ## Building
 
@@ -183,17 +255,24 @@ before the first run.
 | `make eco1-patch-check` | the patch alone on both 1.0 layouts, its slack and its equivalence to the 1.1 RTL |
 | `make eco1-base eco1-strip`, `make eco1-checks` | the release 1.1 ECO on both 1.0 layouts under `build/eco1/`, and its own checks |
 | `make equivalence-eco1-base`, `make equivalence-eco1-strip` | proves the 1.1 final netlists equal to the 1.1 RTL |
-| `make signoff` | rebuilds both revisions of both releases from the sources, runs every own check and the sign-off command on all four configurations (`make signoff-1.0`, `make signoff-1.1` for one release) |
-| `make release` | the same with the release bars (`make release-1.0`, `make release-1.1`) |
+| `make eco2-bench`, `make eco2-reason`, `make eco2-fault`, `make eco2-last-entry` | the 1.2 bench on the 1.2 logic, on the 1.1 logic (only the 1 KB floor must fail) and with the reader swap (only the workload floor must fail), and the watch on the slot release |
+| `make eco2-patch-point`, `make eco2-trial` | the patch nets of both 1.1 netlists, and the trial routes of every candidate spare choice |
+| `make eco2-base eco2-strip`, `make eco2-checks`, `make eco2-masks` | the release 1.2 change in metal alone on both 1.1 layouts under `build/eco2/`, its own checks, and the layers that differ from 1.1 |
+| `make equivalence-eco2-base`, `make equivalence-eco2-strip` | proves the 1.2 final netlists equal to the 1.2 RTL |
+| `make check-release-hashes` | compares the rebuilt 1.0 and 1.1 final DEFs and netlists with their released hashes |
+| `make signoff` | rebuilds every layout of the three releases from the sources, checks the 1.0 and 1.1 ones against their released hashes, and runs the own checks and the sign-off command on both 1.2 configurations (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` sign off one release) |
+| `make release` | the same with the release bars (`make release-1.0`, `make release-1.1`, `make release-1.2`) |
 | `make ci-function`, `make ci-early`, `make ci-early-strip` | the sign-off command on the RTL and on the placed layouts |
 
 The test command is `bash .ci/run`, which runs `make ci-function`, the 1.1 bench
 (`make ci-function-eco1`: the sign-off command's lock, design and bench checks on the 1.1
-logic, and the 1.1 bench on the 1.0 logic), `make ci`, `make ci-early`, the four-state reset
-check, `make equivalence`, the scan shift, and the strip revision through detailed routing
-with its equivalence to the RTL, and ends with a line of passed and failed steps. In a clean
-clone of commit 4457a1f its nine steps passed in 1,665 seconds (28 minutes), the 1.1 bench
-step taking 80 of them. The strip's early check (about 6 minutes more), its equivalence to the
-frozen netlist, its scan shift, the pin comparison of the final layouts and the hand-off
-views run only in `make signoff`, and so do the release 1.1 ECO, its own checks and its
-coverage and mutants, since they would take CI well past its 30 minutes.
+logic, and the 1.1 bench on the 1.0 logic), the 1.2 bench (`make ci-function-eco2`: the same
+checks on the 1.2 logic, the 1.2 bench on the 1.1 logic, the reader swap and the slot watch),
+`make ci`, `make ci-early`, the four-state reset check, `make equivalence`, the scan shift,
+and the strip revision through detailed routing with its equivalence to the RTL, and ends
+with a line of passed and failed steps. In a clean clone of commit b014d76 with an empty
+build folder and an empty HOME its ten steps passed in 1,926 seconds (32 minutes), the 1.2
+bench step taking 134 of them. The strip's early check (about 6 minutes more), its
+equivalence to the frozen netlist, its scan shift, the pin comparison of the final layouts
+and the hand-off views run only in `make signoff`, and so do the 1.1 and 1.2 ECOs, their own
+checks and their coverage and mutants, since they would take CI well past its 30 minutes.
