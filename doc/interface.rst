@@ -506,7 +506,7 @@ Release 1.0 figures are from the 1.0 bench and the single_list run of the 1.1 be
 1.0 RTL; release 1.1 figures are from the 1.1 bench on the 1.1 RTL (``make eco1-bench``).
 The 1.2 bench reads a 1 KB list of 1,536 elements where the earlier benches read 256, and
 gives the same 3,555 on the 1.1 RTL (``make eco2-reason``); release 1.2 figures are from the
-1.2 bench on the 1.2 RTL (``make eco2-bench``).
+1.2 bench on the 1.2 RTL (``make eco2-bench``, commit 401f8cd).
 
 A list read alone keeps all four burst slots, 32 elements per round trip of about the list
 latency plus 12 cycles, or 0.228 elements a cycle at a latency of 128 cycles. At a 4 KB
