@@ -22,3 +22,6 @@ export LAYOUT_OPTIONS := tools/layout_options.tcl
 
 # four-state reset check of the RTL, from an unknown start
 FOUR_STATE_SIM = poppy sim -f {files} --top {top} --seed 1
+
+# netlists beside the RTL under the bench (lockstep), four states, no specify blocks, four threads
+LOCKSTEP_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify --threads 4 --build-threads 4 --cache {cache}
