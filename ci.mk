@@ -102,13 +102,13 @@ ECO2_STRIP_SIGNOFF_CONFIG := signoff/murdochite_sgs_strip_eco2.toml
 
 signoff-eco2-base-checks: eco2-bench eco2-reason eco2-fault eco2-last-entry eco2-xprop-reset \
   $(ECO2_BUILD)/trial/base/trials.txt $(ECO2_BUILD)/base/final.gds $(ECO2_CHECKS_base) eco2-masks-bad \
-  equivalence-eco2-base handoff-base_1.2 eco2-misses
+  equivalence-eco2-base eco2-unequal eco2-unequal-bad handoff-base_1.2 eco2-misses
 signoff-eco2-strip-checks: $(ECO2_BUILD)/trial/strip/trials.txt $(ECO2_BUILD)/strip/final.gds $(ECO2_CHECKS_strip) \
   eco2-compare-pins equivalence-eco2-strip handoff-strip_1.2
 
 # The 1.1 final netlist must not pass against the 1.2 RTL. The equivalence checker ends undecided on
-# it rather than finding the difference, so the target fails, stands in signoff/pending, and runs here
-# as a listed miss whose failure make reports and passes over.
+# it rather than finding the difference, so the target fails and runs here as a listed miss whose
+# failure make reports and passes over; eco2-unequal shows the difference by simulation.
 .PHONY: eco2-misses
 eco2-misses:
 	-$(MAKE) --no-print-directory equivalence-eco2-bad

@@ -265,6 +265,36 @@ eco2-last-entry: $(ECO2_WATCH)/obj/watch
 	grep -q '^LAST ENTRY FAIL' $(ECO2_WATCH)/break.log || { echo "error: the inverted watch passed"; exit 1; }; \
 	grep '^LAST ENTRY FAIL' $(ECO2_WATCH)/break.log | sed 's/^/inverted: /'
 
+# The 1.1 final netlist is not the 1.2 logic. The equivalence checker ends undecided on it (listed miss
+# eco2-misses), so a simulation shows it: the bench's single_list run drives the 1.2 RTL, and the 1.2
+# and 1.1 base final netlists run beside it on the same inputs, every output compared. The 1.2 netlist
+# must show no difference, which shows that the comparison itself is sound, and the 1.1 netlist one.
+ECO2_LOCKSTEP := $(ECO2_BUILD)/lockstep
+ECO2_LOCKSTEP_COMPARE := --compare gl12=$(ECO2_BUILD)/base/final.v=equal --compare gl11=$(ECO_BUILD)/base/final.v=differ
+
+$(ECO2_BUILD)/lockstep.txt: $(ECO2_SRC)/applied.txt $(ECO2_BUILD)/base/final.v $(ECO_BUILD)/base/final.v \
+  scripts/lockstep.py tools/tools.mk
+	python3 scripts/lockstep.py $(ECO2_LOCKSTEP_COMPARE) --src $(ECO2_SRC) --out $(ECO2_LOCKSTEP) \
+	  --simulator "$(LOCKSTEP_SIM)" --period-ns $(BENCH_PERIOD_NS) \
+	  --bench-args "+test=single_list +seed=1 +cases=$(ECO2_SRC)/tests/cases" \
+	  > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco2-unequal eco2-unequal-bad
+eco2-unequal: $(ECO2_BUILD)/lockstep.txt
+	@cat $<
+
+# the judgement must fail on each wrong expectation: the 1.2 netlist taken as one that differs, and
+# the 1.1 netlist as one that is equal
+eco2-unequal-bad: $(ECO2_BUILD)/lockstep.txt
+	@for wrong in gl12=$(ECO2_BUILD)/base/final.v=differ gl11=$(ECO_BUILD)/base/final.v=equal; do \
+	  if python3 scripts/lockstep.py --log $(ECO2_LOCKSTEP)/run.log --out $(ECO2_LOCKSTEP) --compare $$wrong \
+	    > $(ECO2_BUILD)/lockstep_bad.txt 2>&1; then \
+	    cat $(ECO2_BUILD)/lockstep_bad.txt; echo "error: $$wrong passed"; exit 1; fi; \
+	  grep -e ': the netlist' -e ': no output differs, so' $(ECO2_BUILD)/lockstep_bad.txt | sed "s/^/$${wrong%%=*} wrong: /"; \
+	  grep -q '^LOCKSTEP FAIL' $(ECO2_BUILD)/lockstep_bad.txt || { echo "error: no LOCKSTEP FAIL"; exit 1; }; \
+	done
+
 # the hash check must fail on a list with one hash changed
 check-release-hashes-bad: check-release-hashes
 	@mkdir -p $(ECO2_BUILD)/hashes_bad
