@@ -428,8 +428,10 @@ when the case starts. The protocol models are run by ``make model``.
        spare gates a slot, twelve in all, six from each of groups 13 and 27.
      - patch point files of both 1.1 netlists; equivalence of both 1.2 final netlists to the
        1.2 RTL (proved). The 1.1 final netlist against the 1.2 RTL must end not equal, but
-       the checker ends undecided on it (exit 2) in every setting tried, so that check is
-       open and stands in ``signoff/pending``
+       the checker ends undecided on it (exit 2) in every setting tried, so that check is a
+       listed miss; ``make eco2-unequal`` shows the difference by simulating both final
+       netlists beside the 1.2 RTL under the bench (the 1.2 netlist without a difference,
+       the 1.1 netlist a cycle late on a list read)
    * - RS-1
      - The bench set no floor on the workload rate: a hand-made fault that swaps the two list
        readers' roles passed every bench run while the workload fell to about 2,160.

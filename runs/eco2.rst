@@ -230,7 +230,47 @@ its job folder, and are not kept:
 The 1.2 base netlist with only slot 0's moved pin put back on ``!rst`` also ends undecided
 (exit 2) in the first setting. The difference lies in one register's next state, and it
 reaches a port only after a list burst has been written and read, which the checker does not
-find. The check stays as it is, failing: ``make signoff`` runs it as a listed miss, and it
-stands in ``signoff/pending``. What shows that the 1.1 logic is not the 1.2 logic is the 1.2
-bench, whose 1 KB floor fails on the 1.1 RTL; no gate-level run of the 1.1 netlist on the
-1.2 bench was made.
+find. The check stays as it is, failing: ``make signoff`` runs it as a listed miss.
+
+The difference is shown by simulation instead (``make eco2-unequal``, ``scripts/lockstep.py``,
+commit 0bf4fe2). The bench's ``single_list`` run (seed 1, the 1.2 cases, 0.952 ns) drives the
+1.2 RTL, and the 1.2 and the 1.1 base final netlists run beside it in the four-state
+simulator, from an unknown start, on the same inputs, with the kit's cell models. Every
+output but ``scan_out`` is compared at the falling edge of its clock once both resets have
+been released for 16 cycles: valid, ready and response outputs in every sample, data outputs
+where the RTL's valid is high. The bench passed on the RTL, as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Samples compared (clk_core, hclk)
+     - Differences
+     - First difference
+   * - 1.2 base final netlist (must show none)
+     - 9,301 and 3,542
+     - 0
+     -
+   * - 1.1 base final netlist (must show one)
+     - 9,301 and 3,542
+     - 12,965
+     - core sample 218: ``m_axi_arvalid`` 1 in the RTL, 0 in the netlist; the RTL reads the
+       list at 0x1200 in that cycle, the netlist one cycle later
+
+The first difference lies in the first case of the run (256 B elements, 4 KB pages, list
+latency 128): with the slot freed as its last entry is read, the 1.2 logic issues the next
+list read a cycle earlier. One input sequence from reset thus gives other outputs on the 1.1
+netlist than on the 1.2 RTL, so the two are not equal. This is a simulation, not a proof of
+the whole state space; the 1.2 netlist's clean comparison over the same run shows that the
+comparison itself does not report differences where the logic is equal. The judgement was
+seen to fail on both wrong expectations, the 1.2 netlist taken as one that differs and the
+1.1 netlist as one that is equal (``make eco2-unequal-bad``). The whole run takes about 15
+seconds.
+
+The same comparison built first with the open simulator that runs the bench showed the 1.2
+netlist differing from the 1.2 RTL (a status bit read and a retire word one cycle apart) at
+clk_core periods of 0.952, 0.954 and 1.0 ns; a build of it with delayed register outputs in
+the cell models was stopped before it ran. The cause, presumably the order in which that
+simulator evaluates a zero-delay clock tree, was not traced. The four-state simulator showed
+no difference on the 1.2 netlist at 0.952 and 1.0 ns, with the kit's models as they are and
+with delayed register outputs, and the make target uses it with the kit's models.

@@ -81,6 +81,8 @@ Open
 ``make signoff`` from a clean checkout, which now rebuilds every layout of the three releases,
 checks the 1.0 and 1.1 ones against their released hashes and signs off release 1.2, has not
 been run as one command; its parts were run one by one on the layouts that these runs judged.
-The 1.1 final netlist is not proved unequal to the 1.2 RTL (run record "Release 1.2: the 1 KB
-element rate in metal alone"). The strip's release run has no result yet. All three stand in
-``signoff/pending``, listed after the base's release run.
+The strip's release run has no result yet. Both stand in ``signoff/pending``, listed after
+the base's release run. The 1.1 final netlist, which the equivalence checker leaves
+undecided against the 1.2 RTL, was shown unequal to it by a lockstep simulation after these
+runs (run record "Release 1.2: the 1 KB element rate in metal alone"), and its row was
+removed.

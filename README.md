@@ -42,11 +42,13 @@ hashes. `make signoff` was run once as one command on a clean checkout of commit
 before release 1.2 (run record [Both releases from a clean checkout](runs/clean_signoff.rst));
 the same for the present `make signoff` has not been run yet.
 
-Open, in [signoff/pending](signoff/pending): the release run of the 1.2 strip revision, the
-single `make signoff` run from a clean checkout that includes release 1.2, and the check that
-the 1.1 final netlist does not pass against the 1.2 RTL, on which the equivalence checker ends
-undecided (run record [Release 1.2: the 1 KB element rate in metal alone](runs/eco2.rst)).
-These rows were listed after the base's release run, which ran with the list empty.
+Open, in [signoff/pending](signoff/pending): the release run of the 1.2 strip revision and the
+single `make signoff` run from a clean checkout that includes release 1.2. These rows were
+listed after the base's release run, which ran with the list empty. The equivalence checker
+ends undecided on the 1.1 final netlist against the 1.2 RTL instead of finding them unequal;
+that check stays a listed miss of `make signoff`, and a simulation of both final netlists
+beside the 1.2 RTL shows the difference (`make eco2-unequal`, run record
+[Release 1.2: the 1 KB element rate in metal alone](runs/eco2.rst)).
 
 ## Release 1.0
 
@@ -202,7 +204,7 @@ commit was made, so the strip's release bars are still open. Both frozen checks 
 the 1.1 layout (25 and 26 nets rerouted), the setup slack is +28.9 ps (base) and +28.4 ps
 (strip) and the hold slack +8.7 ps, coverage is 100% and the mutants 30 of 30 and 20 of 20.
 The 1.1 final netlist against the 1.2 RTL ends undecided in the equivalence checker rather
-than proved unequal, and stands in [signoff/pending](signoff/pending).
+than proved unequal (a listed miss); the lockstep simulation shows it unequal (commit 0bf4fe2).
 
 Targets against measured results of release 1.2, from the runs of commit 401f8cd (layouts,
 bench and own checks) and the sign-off runs named above; (F) marks the project's own checks.
@@ -230,7 +232,7 @@ bench and own checks) and the sign-off runs named above; (F) marks the project's
 | router DRC, DRC, LVS, sign-off | none | none | none | met |
 | utilization goal, sign-off | 61 to 63% base, 65 to 67% strip | 62.19% | 66.22% | met |
 | coverage, mutants on the 1.2 logic | 90%; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 20 of 20 | same bench | met |
-| 1.1 final netlist against the 1.2 RTL (F) | not equal | undecided (exit 2), not proved unequal | | open |
+| 1.1 final netlist against the 1.2 RTL (F) | not equal | equivalence checker undecided (exit 2, listed miss); lockstep simulation: 12,965 differences, first at core sample 218 (`m_axi_arvalid`), while the 1.2 netlist shows none in 9,301 and 3,542 samples (commit 0bf4fe2) | | met by simulation |
 
 ## Building
 
@@ -259,6 +261,7 @@ before the first run.
 | `make eco2-patch-point`, `make eco2-trial` | the patch nets of both 1.1 netlists, and the trial routes of every candidate spare choice |
 | `make eco2-base eco2-strip`, `make eco2-checks`, `make eco2-masks` | the release 1.2 change in metal alone on both 1.1 layouts under `build/eco2/`, its own checks, and the layers that differ from 1.1 |
 | `make equivalence-eco2-base`, `make equivalence-eco2-strip` | proves the 1.2 final netlists equal to the 1.2 RTL |
+| `make eco2-unequal`, `make eco2-unequal-bad` | simulates the 1.2 and 1.1 base final netlists beside the 1.2 RTL under the bench: the 1.2 netlist must show no difference, the 1.1 netlist one; and the judgement on wrong expectations, which must fail |
 | `make check-release-hashes` | compares the rebuilt 1.0 and 1.1 final DEFs and netlists with their released hashes |
 | `make signoff` | rebuilds every layout of the three releases from the sources, checks the 1.0 and 1.1 ones against their released hashes, and runs the own checks and the sign-off command on both 1.2 configurations (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` sign off one release) |
 | `make release` | the same with the release bars (`make release-1.0`, `make release-1.1`, `make release-1.2`) |
