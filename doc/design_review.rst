@@ -345,8 +345,11 @@ when the case starts. The protocol models are run by ``make model``.
      - Fixed: ``make signoff`` builds and signs off both releases. It was run once as one
        command on a clean checkout of commit e3a6de9 with an empty build folder and ended with
        exit 0 in 335 minutes, with SIGNOFF PASS on all four configurations and every own
-       check passing; the README says so.
-     - Run record "Both releases from a clean checkout"
+       check passing; the README says so. With release 1.2, ``make signoff`` rebuilds all
+       three releases, checks 1.0 and 1.1 by hash and signs off 1.2; it was run once as one
+       command on a clean checkout of commit 9ac43ee and ended with exit 0 in 233 minutes.
+     - Run records "Both releases from a clean checkout" and "Three releases from a clean
+       checkout"
    * - RR-2
      - The strip script's guards (a macro reaching into the strip, a west or east pin in the
        top tenth of the new edge) had never been seen to fail.

@@ -79,10 +79,11 @@ Open
 ----
 
 ``make signoff`` from a clean checkout, which now rebuilds every layout of the three releases,
-checks the 1.0 and 1.1 ones against their released hashes and signs off release 1.2, has not
-been run as one command; its parts were run one by one on the layouts that these runs judged.
-The strip's release run has no result yet. Both stand in ``signoff/pending``, listed after
-the base's release run. The 1.1 final netlist, which the equivalence checker leaves
+checks the 1.0 and 1.1 ones against their released hashes and signs off release 1.2, had not
+been run as one command when these runs were made; it was run after them (run record "Three
+releases from a clean checkout") and made the same final DEFs and netlists. The strip's
+release run has no result yet and stands in ``signoff/pending``. The base's release run ran
+with the list emptied while three rows were open. The 1.1 final netlist, which the equivalence checker leaves
 undecided against the 1.2 RTL, was shown unequal to it by a lockstep simulation after these
 runs (run record "Release 1.2: the 1 KB element rate in metal alone"), and its row was
 removed.

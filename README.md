@@ -39,12 +39,19 @@ The RTL and bench changes of 1.1 and 1.2 are patches in `eco/` that make applies
 so the 1.0 sources, flow and strip script stay as they are, and make still rebuilds the 1.0
 and 1.1 databases: `make signoff` checks their final DEFs and netlists against the released
 hashes. `make signoff` was run once as one command on a clean checkout of commit e3a6de9,
-before release 1.2 (run record [Both releases from a clean checkout](runs/clean_signoff.rst));
-the same for the present `make signoff` has not been run yet.
+before release 1.2 (run record [Both releases from a clean checkout](runs/clean_signoff.rst)),
+and once on a clean checkout of commit 9ac43ee with an empty build folder and an empty HOME:
+it rebuilt every layout of the three releases, found the 1.0 and 1.1 final DEFs and netlists
+equal to their released hashes, passed every own check, ran the undecided equivalence of the
+1.1 netlist as its listed miss, and signed off both 1.2 revisions (SIGNOFF PASS, 30 checks
+each, record 27 of 27), ending with exit 0 after 233 minutes (run record
+[Three releases from a clean checkout](runs/clean_signoff_1_2.rst)). The lockstep simulation
+(`make eco2-unequal`) joined `make signoff` after that run.
 
-Open, in [signoff/pending](signoff/pending): the release run of the 1.2 strip revision and the
-single `make signoff` run from a clean checkout that includes release 1.2. These rows were
-listed after the base's release run, which ran with the list empty. The equivalence checker
+Open, in [signoff/pending](signoff/pending): the release run of the 1.2 strip revision. The
+base's release run ran with the list emptied while this row, the clean `make signoff` run and
+the check of the 1.1 netlist were still open; the strip's release run was started with the
+list empty once the other two had closed. The equivalence checker
 ends undecided on the 1.1 final netlist against the 1.2 RTL instead of finding them unequal;
 that check stays a listed miss of `make signoff`, and a simulation of both final netlists
 beside the 1.2 RTL shows the difference (`make eco2-unequal`, run record
