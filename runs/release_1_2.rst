@@ -72,18 +72,28 @@ Release runs
 Every figure of the release run lies within the record of the recording run.
 
 ``signoff run signoff/murdochite_sgs_strip_eco2.toml -j 4 --release`` was started at 02:06,
-after the base's, and had not ended when this record was written, so its result is not
-known and the strip's release bars are open.
+after the base's, and was ended by the end of that session before its verdict. It was run
+again on 2026-12-27 from 07:52 to 08:58, after the clean ``make signoff`` run and the lockstep
+simulation had closed the other open items, with ``signoff/pending`` empty and nothing else
+open::
+
+   PASS  frozen       7 of 7 items passed, 484 s
+   PASS  mutants      2 of 2 items passed, 3959 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS murdochite_sgs_strip_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of the strip's release run lies within the record of its recording run.
 
 Open
 ----
 
-``make signoff`` from a clean checkout, which now rebuilds every layout of the three releases,
-checks the 1.0 and 1.1 ones against their released hashes and signs off release 1.2, had not
-been run as one command when these runs were made; it was run after them (run record "Three
-releases from a clean checkout") and made the same final DEFs and netlists. The strip's
-release run has no result yet and stands in ``signoff/pending``. The base's release run ran
-with the list emptied while three rows were open. The 1.1 final netlist, which the equivalence checker leaves
-undecided against the 1.2 RTL, was shown unequal to it by a lockstep simulation after these
-runs (run record "Release 1.2: the 1 KB element rate in metal alone"), and its row was
-removed.
+Nothing. ``make signoff`` from a clean checkout, which now rebuilds every layout of the three
+releases, checks the 1.0 and 1.1 ones against their released hashes and signs off release
+1.2, was run after the recording runs and the base's release run (run record "Three releases
+from a clean checkout") and made the same final DEFs and netlists. The base's release run
+ran with ``signoff/pending`` emptied while three rows were open (the strip's release run, the
+clean ``make signoff`` run and the check of the 1.1 netlist); it was not run again. The 1.1
+final netlist, which the equivalence checker leaves undecided against the 1.2 RTL, was shown
+unequal to it by a lockstep simulation (run record "Release 1.2: the 1 KB element rate in
+metal alone").

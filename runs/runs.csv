@@ -27,3 +27,4 @@ eco2_record_strip,401f8cd,signoff,0.0284,0.000,0.0087,0,0,16394,first whole run 
 eco2_release_base,401f8cd,signoff,0.0289,0.000,0.0087,0,0,16356,release run of release 1.2 base with the release bars and signoff/pending empty: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 changes
 clean_eco2_base,9ac43ee (clean checkout; make signoff),signoff,0.0289,0.000,0.0087,0,0,16356,make signoff as one command on a clean checkout with an empty build folder and HOME: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 cells added removed resized or moved and 25 nets rerouted; final DEF and netlist byte for byte those of eco2_record_base
 clean_eco2_strip,9ac43ee (clean checkout; make signoff),signoff,0.0284,0.000,0.0087,0,0,16394,same make signoff run: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 cells added removed resized or moved and 26 nets rerouted; final DEF and netlist byte for byte those of eco2_record_strip; 1.0 and 1.1 hashes equal; the whole make signoff took 233 minutes
+eco2_release_strip,401f8cd,signoff,0.0284,0.000,0.0087,0,0,16394,release run of release 1.2 strip with the release bars and signoff/pending empty with nothing open: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 changes

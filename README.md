@@ -32,8 +32,10 @@ the release bars. Release 1.2 frees an element buffer slot as its last entry is 
 list of 1 KB elements sustains 4,000 subrequests per 1,000 cycles where 1.0 and 1.1 give
 3,555. It is a change in metal alone on both 1.1 layouts that connects twelve spare gates and
 changes no cell. Both 1.2 revisions pass sign-off (SIGNOFF PASS for
-`murdochite_sgs_eco2` and `murdochite_sgs_strip_eco2`, 29 checks each); the base also passes with the release bars, while the strip's release run is still open,
-and the project's own checks pass on both but one, listed below.
+`murdochite_sgs_eco2` and `murdochite_sgs_strip_eco2`, 29 checks each in the recording runs,
+30 each with the release bars), and the project's own checks pass on both; the equivalence
+checker's undecided verdict on the 1.1 netlist against the 1.2 RTL stays a listed miss, and a
+simulation shows the two unequal.
 
 The RTL and bench changes of 1.1 and 1.2 are patches in `eco/` that make applies to copies,
 so the 1.0 sources, flow and strip script stay as they are, and make still rebuilds the 1.0
@@ -48,10 +50,10 @@ each, record 27 of 27), ending with exit 0 after 233 minutes (run record
 [Three releases from a clean checkout](runs/clean_signoff_1_2.rst)). The lockstep simulation
 (`make eco2-unequal`) joined `make signoff` after that run.
 
-Open, in [signoff/pending](signoff/pending): the release run of the 1.2 strip revision. The
-base's release run ran with the list emptied while this row, the clean `make signoff` run and
-the check of the 1.1 netlist were still open; the strip's release run was started with the
-list empty once the other two had closed. The equivalence checker
+Nothing is open: [signoff/pending](signoff/pending) is empty. The base's release run ran with
+the list emptied while three rows were still open (the strip's release run, the clean `make
+signoff` run and the check of the 1.1 netlist); the strip's release run was started with the
+list empty once the other two had closed, and passed. The equivalence checker
 ends undecided on the 1.1 final netlist against the 1.2 RTL instead of finding them unequal;
 that check stays a listed miss of `make signoff`, and a simulation of both final netlists
 beside the 1.2 RTL shows the difference (`make eco2-unequal`, run record
@@ -206,8 +208,8 @@ Sign-off runs ([runs/release_1_2.rst](runs/release_1_2.rst)), with the configura
 commit 401f8cd on its layouts: `murdochite_sgs_eco2` SIGNOFF PASS (29 checks passed) and
 `murdochite_sgs_strip_eco2` SIGNOFF PASS (29 checks passed), each a recording run.
 With the release bars, the base passed again (`murdochite_sgs_eco2` SIGNOFF PASS, 30 checks
-passed, its record check equal to the recording run); the release run of the strip revision was started after it and had not ended when this
-commit was made, so the strip's release bars are still open. Both frozen checks read 0 cells added, removed, moved and resized against
+passed, its record check equal to the recording run); the strip passed its release run too (`murdochite_sgs_strip_eco2` SIGNOFF PASS, 30 checks
+passed, its record check 27 of 27 equal), started once nothing else was open. Both frozen checks read 0 cells added, removed, moved and resized against
 the 1.1 layout (25 and 26 nets rerouted), the setup slack is +28.9 ps (base) and +28.4 ps
 (strip) and the hold slack +8.7 ps, coverage is 100% and the mutants 30 of 30 and 20 of 20.
 The 1.1 final netlist against the 1.2 RTL ends undecided in the equivalence checker rather
