@@ -202,3 +202,39 @@ equivalence-eco2-bad: EQUIVALENCE_HINTS = $(ECO2_EQUIVALENCE_HINTS)
 equivalence-eco2-bad: EQUIVALENCE_NETLIST = $(ECO_BUILD)/base/final.v
 equivalence-eco2-bad: $(ECO2_EQUIVALENCE)/reference.v $(ECO_BUILD)/base/final.v $(ECO2_BUILD)/synth/1_synth.v
 	$(call eco2_equivalence_job,bad,1,not equal)
+
+# Release 1.3: the final netlists of both grade revisions against the grade's RTL, with the hints of
+# the grade's synthesis
+GRADE_BUILD ?= build/grade
+GRADE_EQUIVALENCE := $(GRADE_BUILD)/equivalence
+GRADE_EQUIVALENCE_HINTS := $(GRADE_BUILD)/base/synth_stages
+
+.PHONY: equivalence-grade-base equivalence-grade-strip
+
+$(GRADE_EQUIVALENCE)/reference.v: $(GRADE_BUILD)/src/applied.txt
+	@mkdir -p $(@D)
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) --threads $(EQUIVALENCE_THREADS) \
+	  --findings $(GRADE_EQUIVALENCE)/reference_findings.txt -o $@ $$(cat $(GRADE_BUILD)/src/files_root.f) \
+	  > $(GRADE_EQUIVALENCE)/reference.log 2>&1 || { tail -n 20 $(GRADE_EQUIVALENCE)/reference.log; exit 1; }
+
+define grade_equivalence_job
+	rm -rf $(GRADE_EQUIVALENCE)/$(1)
+	$(EQUIVALENCE_JOB) --work $(GRADE_EQUIVALENCE)/$(1)
+	cd "$$(realpath $(GRADE_EQUIVALENCE)/$(1))" && \
+	  { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
+	  status=$$(cat exit_code); grep 'Verdict' run.log; \
+	  if [ "$$status" != 0 ]; then echo "error: $(EQUIVALENCE_NETLIST) is not proved equal to the grade's RTL (exit $$status)"; exit 1; fi
+endef
+
+equivalence-grade-base: EQUIVALENCE_REFERENCE = $(GRADE_EQUIVALENCE)/reference.v
+equivalence-grade-base: EQUIVALENCE_HINTS = $(GRADE_EQUIVALENCE_HINTS)
+equivalence-grade-base: EQUIVALENCE_NETLIST = $(GRADE_BUILD)/base/final.v
+equivalence-grade-base: $(GRADE_EQUIVALENCE)/reference.v $(GRADE_BUILD)/base/final.gds
+	$(call grade_equivalence_job,base)
+
+equivalence-grade-strip: EQUIVALENCE_REFERENCE = $(GRADE_EQUIVALENCE)/reference.v
+equivalence-grade-strip: EQUIVALENCE_HINTS = $(GRADE_EQUIVALENCE_HINTS)
+equivalence-grade-strip: EQUIVALENCE_NETLIST = $(GRADE_BUILD)/strip/final.v
+equivalence-grade-strip: $(GRADE_EQUIVALENCE)/reference.v $(GRADE_BUILD)/strip/final.gds
+	$(call grade_equivalence_job,strip)
