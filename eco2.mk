@@ -233,10 +233,14 @@ $(eval $(call handoff_revision,strip_1.2,$(ECO2_BUILD)/strip))
 handoff-1.2: handoff-base_1.2 handoff-strip_1.2
 handoff: handoff-1.2
 
-# the rebuilt 1.0 and 1.1 layouts are the released ones
+# the rebuilt layouts of the three releases are the released ones, GDS included
 RELEASE_HASHES := signoff/release_hashes.sha256
-check-release-hashes: $(BUILD)/final.odb $(BUILD)/final.v $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v \
-  $(ECO1_OUT)/base/final.def $(ECO1_OUT)/base/final.v $(ECO1_OUT)/strip/final.def $(ECO1_OUT)/strip/final.v
+check-release-hashes: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds \
+  $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v $(STRIP_BUILD)/final.gds \
+  $(ECO1_OUT)/base/final.def $(ECO1_OUT)/base/final.v $(ECO1_OUT)/base/final.gds \
+  $(ECO1_OUT)/strip/final.def $(ECO1_OUT)/strip/final.v $(ECO1_OUT)/strip/final.gds \
+  $(ECO2_BUILD)/base/final.def $(ECO2_BUILD)/base/final.v $(ECO2_BUILD)/base/final.gds \
+  $(ECO2_BUILD)/strip/final.def $(ECO2_BUILD)/strip/final.v $(ECO2_BUILD)/strip/final.gds
 	sha256sum --check --strict $(RELEASE_HASHES)
 
 # The slot release of 1.2 rests on the last entry of a slot arriving only with the final beat of its

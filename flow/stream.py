@@ -59,5 +59,9 @@ print(f"stream: {len(used)} cells placed, {len(empty)} without layout: {' '.join
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.select_cell(top.cell_index())
+
+# The library and cell records carry zero dates instead of the time of the run, so that a rebuilt GDS
+# has the same bytes and the release hashes can cover it.
+save.gds2_write_timestamps = False
 layout.write(args.output, save)
 print(f"stream: wrote {args.output}")
