@@ -55,7 +55,7 @@ export TOP THREADS BUILD PLATFORM LEF_FILES VT_FLAVOURS
 export SLOW_LIBERTY := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 export FAST_LIBERTY := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 export TYPICAL_LIBERTY := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
-export LAYOUT_DONT_USE FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH
+export LAYOUT_DONT_USE FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH FLOORPLAN_DIE PORT_RESET_BRANCH SPARE_GRID SPARE_UNITS
 export SDC_DIR := /opt/signoff
 
 .PHONY: all synth floorplan macros pins pdn taps place cts route eco finish images layout_picture route_reports final_reports \
@@ -100,6 +100,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.hash
 
 # floorplan: outline from the netlist's area, rows and tracks
 floorplan_INPUTS = flow/settings.tcl flow/floorplan.tcl flow/floorplan.toml $(BUILD)/1_synth.v $(FUNC_SDC)
+floorplan_SETTINGS = $(FLOORPLAN_DIE)
 $(BUILD)/floorplan.hash: $(floorplan_INPUTS)
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.hash
 	$(TIMED) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
@@ -129,7 +130,9 @@ $(BUILD)/6_taps.odb: $(BUILD)/taps.hash
 	$(TIMED) $(LAYOUT) flow/taps.tcl 2>&1 | tee $(LOGS)/6_taps.log
 
 # scan swap, placement, scan stitch, repair
-place_INPUTS = flow/settings.tcl flow/place.tcl $(SCAN_SWAP) $(SCAN_STITCH) $(FUNC_SDC) $(BUILD)/6_taps.odb
+place_INPUTS = flow/settings.tcl flow/place.tcl flow/port_reset_branch.tcl flow/spares.tcl $(SCAN_SWAP) $(SCAN_STITCH) $(FUNC_SDC) \
+  $(BUILD)/6_taps.odb
+place_SETTINGS = $(PORT_RESET_BRANCH) $(SPARE_GRID) $(SPARE_UNITS)
 $(BUILD)/place.hash: $(BUILD)/6_taps.odb
 $(BUILD)/7_place.odb: $(BUILD)/place.hash
 	$(TIMED) $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/7_place.log
@@ -335,4 +338,6 @@ include size.mk
 include eco.mk
 include eco_layout.mk
 include eco2.mk
+include grade.mk
+include grade_logic.mk
 include ci.mk

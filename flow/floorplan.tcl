@@ -49,12 +49,19 @@ set site_width 0.054
 set row_height 0.27
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set margin [dict get $floorplan core_margin]
+
+# a later grade of the same block keeps the die of its first release
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
 puts [format "floorplan: cells %.1f um2, placed estimate %.1f um2, macros %.1f um2, macros and halos %.1f um2" \
   $cell_area $placed_area $macro_area $blocked_area]
 puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 
 # die and rows
-set margin [dict get $floorplan core_margin]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

@@ -18,11 +18,21 @@ global_connect
 # packed tight enough to leave gcell edges over capacity
 global_placement -timing_driven -routability_driven -density 0.62
 
+# spare cells, where the settings ask for them
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
+  source flow/spares.tcl
+}
+
 # scan chains by location
 source $::env(SCAN_STITCH)
 
 # a buffer at every port, which sign-off asks for
 buffer_ports
+
+# the core reset's own branch to the port gates, where the settings ask for it
+if {[info exists ::env(PORT_RESET_BRANCH)] && $::env(PORT_RESET_BRANCH) eq "1"} {
+  source flow/port_reset_branch.tcl
+}
 
 # legal placement and repair at the slow corner
 detailed_placement

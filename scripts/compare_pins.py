@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--base", required=True, help="final DEF of the base revision")
     parser.add_argument("--strip", required=True, help="final DEF of the strip revision")
     parser.add_argument("--share", type=float, default=0.9, help="west and east pins stay below this share of the edge")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="the second layout keeps the outline, so north pins and the die stay too")
     args = parser.parse_args()
 
     problems = []
@@ -106,9 +108,12 @@ def main():
         if before != after:
             problems.append(f"pin {name} moved from the {before} edge to the {after}")
             counts[before][1] += 1
-        elif before != "north" and base["pins"][name] != strip["pins"][name]:
+        elif (before != "north" or args.same_outline) and base["pins"][name] != strip["pins"][name]:
             problems.append(f"{before} pin {name} moved from {base['pins'][name]} to {strip['pins'][name]}")
             counts[before][1] += 1
+
+    if args.same_outline and base["die"] != strip["die"]:
+        problems.append(f"die {strip['die']} differs from {base['die']}")
 
     # north pins keep their layers and their order from west to east
     north = [name for name in names if sides[name] == ("north", "north")]
@@ -137,7 +142,7 @@ def main():
 
     print(f"compare pins: base {args.base} ({len(base['pins'])} signal pins), "
           f"strip {args.strip} ({len(strip['pins'])} signal pins), {base['supplies']} supply pins each")
-    for edge in ("west", "south", "east"):
+    for edge in ("west", "south", "east", "north") if args.same_outline else ("west", "south", "east"):
         print(f"{edge}: {counts[edge][0]} pins, {counts[edge][1]} moved")
     print(f"north: {len(north)} pins, {len(off_layer)} off their layers, order "
           f"{'the same' if order_base == order_strip else 'changed'}, edge moved south by "
