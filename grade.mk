@@ -22,7 +22,10 @@ grade-synth: $(GRADE_BASE)/1_synth.v
 
 # the flow's own rules, run by an inner make with the grade's settings
 ifneq ($(BUILD),$(GRADE_BASE))
-$(GRADE_BASE)/% $(GRADE_STRIP)/%: $(GRADE_SRC)/applied.txt FORCE
+$(GRADE_BASE)/%: $(GRADE_SRC)/applied.txt FORCE
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $@
+
+$(GRADE_STRIP)/%: $(GRADE_SRC)/applied.txt FORCE
 	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $@
 endif
 

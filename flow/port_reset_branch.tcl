@@ -1,6 +1,6 @@
 # The core reset reaches the gates in front of the west and east output ports through a branch of its
-# own, one driver for each edge and polarity, so that the reset tree of the registers (some 1,100 gate
-# inputs) doesn't load the path from the reset synchronizer to the ports.
+# own, so that the reset tree of the registers (some 1,100 gate inputs) doesn't load the path from the
+# reset synchronizer to the ports.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -83,31 +83,64 @@ if {[dict size $loads] == 0} {
   error "port reset branch: no port gate found on the core reset tree"
 }
 
-# one driver for each edge and polarity, at the centre of its gates
-set kind_of {0 BUFx4_ASAP7_75t_R 1 INVx3_ASAP7_75t_R}
-set emptied {}
-dict for {key iterms} $loads {
-  lassign $key edge parity
+# For each edge and polarity, a trunk driver at the centre of its gates feeds one leaf buffer for
+# every four gates in their order along the edge. The branch is dont_touch, because the repairs would
+# otherwise merge it back into the registers' tree.
+set trunk_kind {0 BUFx4_ASAP7_75t_R 1 INVx4_ASAP7_75t_R}
+set leaf_master [$db findMaster BUFx3_ASAP7_75t_R]
+set leaf_gates 4
+
+proc centre {iterms} {
   set x 0
   set y 0
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] inst_x inst_y
     incr x $inst_x
     incr y $inst_y
-    lappend emptied [[$iterm getNet] getName]
   }
-  set count [llength $iterms]
-  set driver [odb::dbInst_create $block [$db findMaster [dict get $kind_of $parity]] port_reset_${edge}_$parity]
-  set net [odb::dbNet_create $block port_reset_${edge}_$parity]
-  [$driver findITerm A] connect $root
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# the driver takes the net's name with a suffix, since a cell and a net of one name stop netlist readers
+proc branch_driver {block master name input x y} {
+  set driver [odb::dbInst_create $block $master ${name}_drive]
+  set net [odb::dbNet_create $block $name]
+  [$driver findITerm A] connect $input
   [$driver findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $driver setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $driver setLocation $x $y
   $driver setPlacementStatus PLACED
-  puts "port reset branch: $edge edge, parity $parity, $count port gates on [$driver getName]"
+  return $net
+}
+
+set emptied {}
+set branch_nets {}
+dict for {key iterms} $loads {
+  lassign $key edge parity
+  foreach iterm $iterms {
+    lappend emptied [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  set trunk [branch_driver $block [$db findMaster [dict get $trunk_kind $parity]] port_reset_${edge}_$parity \
+    $root {*}[centre $iterms]]
+  lappend branch_nets $trunk
+
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+  }}} $iterms]
+  set leaves 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $leaf_gates} {
+    set group [lrange $ordered $first [expr {$first + $leaf_gates - 1}]]
+    set leaf [branch_driver $block $leaf_master port_reset_${edge}_${parity}_[incr leaves] $trunk {*}[centre $group]]
+    foreach iterm $group {
+      $iterm connect $leaf
+    }
+    lappend branch_nets $leaf
+  }
+  puts "port reset branch: $edge edge, parity $parity, [llength $iterms] port gates on $leaves leaves of net [$trunk getName]"
+}
+foreach net $branch_nets {
+  $net setDoNotTouch 1
+  [[$net getFirstOutput] getInst] setDoNotTouch 1
 }
 
 # buffers of the old tree left without a load
