@@ -791,7 +791,9 @@ running and hresetn high, and each count is in edges of the clock named.
 cmd_ready is therefore high within 7 clk_core and 3 hclk cycles of the release of
 core_rst_n, 14.2 ns at the nominal clocks. In clk_core edges, the first edge after the
 request comes at most ceil(3 x 2.5 / 0.952) = 8 edges after the synchronizer releases, so
-cmd_ready is high from edge 3 + 8 + 3 = 14 after the release. When hresetn is released
+cmd_ready is high from edge 3 + 8 + 3 = 14 after the release. At the 869 ps clock of the
+1.15 GHz grade the hclk part takes ceil(3 x 2.5 / 0.869) = 9 edges, so cmd_ready is high from
+edge 15, still within the bound of 7 clk_core and 3 hclk cycles (13.6 ns). When hresetn is released
 last, the register block leaves its reset at the third hclk edge after the release and
 raises the request at the fourth, and cmd_ready follows at the fourth clk_core edge after
 that, within 4 hclk and 4 clk_core cycles (13.8 ns). Both bounds are counted from the
