@@ -498,8 +498,9 @@ def check_scan(plan, args):
             master = design["components"][instance]["master"]
             if pin == "SI":
                 yield (instance, pin)
-            elif re.match(r"(BUF|INV|HB|DLL)", master) and pin in ("A", "D") and instance not in seen:
-                # buffers, inverters and lockup latches pass the chain on
+            elif re.match(r"(BUF|INV|CKINV|HB|DLL)", master) and pin in ("A", "D") and instance not in seen:
+                # buffers, inverters (repair also takes the kit's clock inverters) and lockup latches pass
+                # the chain on
                 seen.add(instance)
                 output = net_of.get((instance, "Y")) or net_of.get((instance, "Q"))
                 if output:
