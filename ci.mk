@@ -24,6 +24,18 @@ ci-function-eco2: $(ECO2_SRC)/applied.txt eco2-reason eco2-fault eco2-last-entry
 	signoff run signoff/murdochite_sgs_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	  --out build/ci/function_eco2
 
+# the bench of the 1.15 GHz grade on its logic at 869 ps
+.PHONY: ci-function-grade ci-grade
+ci-function-grade: $(GRADE_SRC)/applied.txt
+	signoff run signoff/murdochite_sgs_1150.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/ci/function_grade
+
+# the grade's base through detailed routing and its last repairs, with the route check, the equivalence
+# of its final netlist, and the checks of its own scripts on bad inputs
+ci-grade: $(GRADE_SRC)/applied.txt
+	$(GRADE_MAKE) check_route
+	$(MAKE) --no-print-directory equivalence-grade-base grade-slot-pins-bad grade-threshold-bad
+
 # constraints and taps on the placed layout
 ci-early: $(BUILD)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/7_place.def \
@@ -125,14 +137,16 @@ signoff-1.2: signoff-eco2-base signoff-eco2-strip
 
 # release 1.3, the 1.15 GHz grade: the bench on the grade's logic, the latency-bound rates, the layouts
 # of both revisions with their checks and equivalence, the worst path of each class, the hand-off views,
-# then both sign-off runs side by side, which fit the machine's memory at four cores each
+# then both sign-off runs. Two runs side by side, with a simulation of 5 to 10 GB beside them, filled
+# the machine's 47 GB, and the kernel stopped one of them twice, so they run one after the other; a
+# failing first run does not stop the second.
 GRADE_SIGNOFF_CONFIG := signoff/murdochite_sgs_1150.toml
 GRADE_STRIP_SIGNOFF_CONFIG := signoff/murdochite_sgs_strip_1150.toml
 
 .PHONY: signoff-1.3 signoff-grade-checks grade-misses release-1.3
 
 signoff-grade-checks: grade-base-checks grade-strip-checks equivalence-grade-base equivalence-grade-strip \
-  grade-latency-rates grade-classes grade-handoff grade-misses
+  grade-latency-rates grade-classes grade-handoff grade-misses grade-function-diagnostic
 
 # The locked bench bounds cmd_ready after a core reset at 14 clk_core cycles, the interface's count at
 # 952 ps, where 869 ps gives 15. Its reset_core run fails on the grade's logic for that reason alone; it
@@ -141,14 +155,11 @@ grade-misses:
 	-$(MAKE) --no-print-directory grade-bench
 
 signoff-1.3: signoff-grade-checks
-	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_1150 $(SIGNOFF_FLAGS) \
-	  > build/signoff/murdochite_sgs_1150.log 2>&1 & base=$$!; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_1150 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_STRIP_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_strip_1150 $(SIGNOFF_FLAGS) \
-	  > build/signoff/murdochite_sgs_strip_1150.log 2>&1 & strip=$$!; \
-	wait $$base || status=1; wait $$strip || status=1; \
-	tail -n 3 build/signoff/murdochite_sgs_1150.log build/signoff/murdochite_sgs_strip_1150.log; exit $$status
+	  || status=1; \
+	exit $$status
 
 # every layout of the four releases from the sources, the 1.0, 1.1 and 1.2 ones checked against the
 # released hashes, then the grade signed off

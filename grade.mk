@@ -118,3 +118,12 @@ handoff: grade-handoff
 .PHONY: grade-classes
 grade-classes: $(GRADE_SRC)/applied.txt
 	$(GRADE_MAKE) $(GRADE_BASE)/reports/classes_7_place/classes.txt $(GRADE_BASE)/reports/classes_9_route/classes.txt
+
+# picture of the grade base's cells and macros, drawn as the 1.0 pictures
+.PHONY: grade_picture
+grade_picture: runs/layout_1150.png
+runs/layout_1150.png: $(GRADE_BASE)/final.gds flow/image.tcl
+	@mkdir -p $(GRADE_BASE)/images
+	IMAGE_DEF=$(GRADE_BASE)/final.def IMAGE_PNG=$(GRADE_BASE)/images/cells.png IMAGE_POWER=0 IMAGE_ROUTING=0 \
+	IMAGE_RESOLUTION=0.1 $(LAYOUT_VIEWER) flow/image.tcl > $(GRADE_BASE)/logs/image_cells.log 2>&1
+	convert $(GRADE_BASE)/images/cells.png -resize 800x -colors 128 -strip $@

@@ -25,3 +25,19 @@ grade-latency-rates: $(GRADE_LATENCY_SRC)/applied.txt
 	  grep -s -e '^CASE' -e '^FIGURE' $(GRADE_BUILD)/bench_latency/logs/$$run.log; \
 	done; \
 	exit $$status
+
+# Coverage and mutants need every run of the bench to pass, and the reset_core run fails on the
+# grade's logic on the bench's 14-cycle bound, which holds at 952 ps only. This diagnostic gives their
+# figures on the grade's RTL from a copy of the design file whose reset_core run takes the interface's
+# bound at 869 ps (+ready_bound=15). It is no sign-off: the configuration of record keeps the 1.2
+# arguments and lists the run as a miss. The run itself ends in SIGNOFF FAIL, because the rows of that
+# miss find nothing failing under them in the copy, so make reports its result and goes on.
+GRADE_DIAGNOSTIC := $(GRADE_BUILD)/diagnostic
+.PHONY: grade-function-diagnostic
+grade-function-diagnostic: $(GRADE_SRC)/applied.txt
+	@mkdir -p $(GRADE_DIAGNOSTIC)
+	sed 's|"+test=reset_core +cases=|"+test=reset_core +ready_bound=15 +cases=|' eco/design_1_3.json \
+	  > $(GRADE_DIAGNOSTIC)/design_ready_15.json
+	test $$(diff eco/design_1_3.json $(GRADE_DIAGNOSTIC)/design_ready_15.json | grep -c '^>') -eq 1
+	-signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 --only bench,coverage,mutants \
+	  -D logic=$(GRADE_DIAGNOSTIC)/design_ready_15.json --out $(GRADE_DIAGNOSTIC)/signoff
