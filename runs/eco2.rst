@@ -267,10 +267,105 @@ seen to fail on both wrong expectations, the 1.2 netlist taken as one that diffe
 1.1 netlist as one that is equal (``make eco2-unequal-bad``). The whole run takes about 15
 seconds.
 
-The same comparison built first with the open simulator that runs the bench showed the 1.2
-netlist differing from the 1.2 RTL (a status bit read and a retire word one cycle apart) at
-clk_core periods of 0.952, 0.954 and 1.0 ns; a build of it with delayed register outputs in
-the cell models was stopped before it ran. The cause, presumably the order in which that
-simulator evaluates a zero-delay clock tree, was not traced. The four-state simulator showed
-no difference on the 1.2 netlist at 0.952 and 1.0 ns, with the kit's models as they are and
-with delayed register outputs, and the make target uses it with the kit's models.
+The lockstep comparison in the open simulator
+---------------------------------------------
+
+The same comparison built with the open simulator that runs the bench showed the 1.2
+netlist differing from the 1.2 RTL, where the four-state simulator shows no difference. The
+cause lies in the zero-delay register models of the comparison together with that
+simulator's scheduling. It lies neither in the netlist nor in the bench's inputs, which change
+at falling edges or a fraction of a period after a rising edge (commands, the AHB master, the
+list memory, the resets), never in the time step of a rising edge.
+
+The kit's registers are user-defined primitives with no delay from clock to output, and the
+netlist's clock tree of buffers, clock muxes and clock gates has no delay either. Every
+register of a clock therefore loads in one time step, and it must take the state that the
+registers feeding it held before that step. The four-state simulator keeps this order. The
+open simulator turns each register primitive into a block triggered by its clock that writes
+the register's state at once rather than as a nonblocking update, and runs these blocks in
+an order that it fixes when it builds the model. Most readers come before the registers
+that they read, but not all, and a register that runs after one that it reads takes the
+value loaded at the same edge, as in a hold violation.
+
+The first such register was found in a trace of the build with the 1.2 netlist alone, by
+checking at every rising edge of 0 to 1,300 ns that each register took the D that it had
+before the edge. Apart from the reset synchronizers, whose asynchronous reset the check
+does not model, and two registers without reset in the first two cycles of the core reset,
+one register did not, at clk_core cycle 256::
+
+   244188 g_lane[2].u_lane.elem_done_cmd[2]$_DFF_P_ clocked Q 0 -> 1 D before 0 D at 1
+     changed at 244188 g_lane[2].u_lane.present_cmd[2]$_DFFE_PP_ -> 1
+
+Both registers sit on one leaf of lane 2's gated clock (``clknet_leaf_2__020167_``), and
+the RTL has ``elem_done_cmd <= present_cmd``, so the lane's finished-element command number
+changed a cycle early. It is the only register found, so the first output difference of
+that build stems from it: at core sample 1,370 ``ret_valid`` is 1 in the netlist and 0 in
+the RTL, and the retire word at sample 1,460 is missing. Where such a race falls depends on the order that the
+simulator chose, which changes with whatever is built beside the netlist: the build with
+both netlists showed its first difference at the first CFG_STATUS read (hclk sample 2,
+``ahb_hrdata`` 1 in the netlist) and also lost the retire word at sample 1,460, while the
+build with the 1.2 netlist alone showed no CFG_STATUS difference. A fault of the netlist
+would not depend on this. A model of two SDFHx1 registers in series, the first behind an
+ICGx3 and the second on the ungated clock, shows the same: the second register loaded the
+first one's new value at every edge, and with one more process in the model it no longer did.
+
+``scripts/lockstep.py`` now writes copies of the kit's register cell models with every
+register and latch output delayed by 1 ps (23 outputs, clock gate outputs unchanged) and
+uses them for both netlists, in either simulator. No register output then changes in the
+time step of the edge that samples it, so the order of evaluation no longer matters. The
+delay is below the least nonzero spacing of clk_core and hclk rising edges at 0.952 ns
+(4 ps), so every crossing between the two clocks is sampled as in the RTL. A delay of 20 ps
+would not be: at 0.952 ns, 15 hclk edges each fall 4, 8, 12 and 16 ps after a clk_core
+edge in this run. At 0.954 ns the two clocks' edges come within 1 ps, so the comparison is not
+meant for that period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator and build, clk_core period
+     - Register models
+     - 1.2 netlist differences
+     - 1.1 netlist differences
+   * - open, both netlists, 0.952 ns
+     - kit, no delay
+     - 14,204
+     - 20,766
+   * - open, 1.2 netlist alone, 0.952 ns
+     - kit, no delay
+     - 19,925
+     - not built
+   * - open, 1.2 netlist alone, 0.952 ns
+     - delayed 1 ps
+     - 0
+     - not built
+   * - open, 1.2 netlist alone, 1.0 ns
+     - delayed 1 ps
+     - 0
+     - not built
+   * - four-state, both netlists, 0.952 ns (``make eco2-unequal``)
+     - kit, no delay
+     - 0
+     - 12,965
+   * - four-state, both netlists, 0.952 ns (``make eco2-unequal``)
+     - delayed 1 ps
+     - 0
+     - 12,965
+   * - four-state, both netlists, 1.0 ns
+     - delayed 1 ps
+     - 0
+     - 12,965
+
+Every run compared 9,301 clk_core and 3,542 hclk samples at 0.952 ns (9,341 and 3,737 at
+1.0 ns), and the bench passed in each. The four-state runs with the delay give the figures
+of the record above unchanged, with the 1.1 netlist's first difference again at core sample
+218 (226 at 1.0 ns), and ``make eco2-unequal-bad`` still fails on both wrong expectations.
+The make target takes about 30 seconds.
+
+The open simulator's builds were made by hand from the file list that
+``scripts/lockstep.py`` writes, with the options of ``tb/bench.mk`` and the compiler at -O0,
+four jobs. The 1.2 netlist alone took about 11 minutes to translate and 9 to compile, with
+7.1 GB at most, and its run 28 minutes at 0.952 ns, against 13 minutes for the traced build
+without the delay. A build of both netlists with a trace was stopped by the kernel for want
+of memory after 42 minutes at 10 GB, while the sign-off runs used most of the machine, so
+the open simulator was not run on both netlists with the delay, and it has no make target.
+The make target stays with the four-state simulator.

@@ -12,6 +12,13 @@ means nothing until it is written. The netlists run with the kit's cell models, 
 mapped to the regular-Vt models, fill, decap and tap cells taken out, and
 everything starts unknown (four states).
 
+The register and latch outputs of the cell models are delayed by 1 ps in copies
+written beside the run. The clock tree has no delay either, so without it a
+register could take the value that a register it reads loads at the same edge,
+depending on the order in which the simulator evaluates the two. 1 ps is less
+than the least nonzero spacing of clk_core and hclk rising edges at 0.952 ns
+(4 ps), so every crossing is sampled as in the RTL.
+
 The simulator is the four-state one of the make include in tools/, given as
 a command template with {files}, {top} and {cache}; the plusargs follow it.
 
@@ -38,6 +45,8 @@ PHYSICAL = re.compile(r"^\s*(?:TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_\w+
 HCLK_OUTPUTS = {"ahb_hreadyout", "ahb_hresp", "ahb_hrdata"}
 SKIPPED_OUTPUTS = {"scan_out"}
 RESET_SETTLE = 16
+REGISTER_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
+CLOCK_TO_Q_NS = "0.001"
 BENCH_SOURCES = ["tb/sgs_tb_channel_sink.sv", "tb/sgs_tb_list_memory.sv", "tb/sgs_tb_ahb_master.sv",
                  "tb/sgs_tb.sv"]
 
@@ -75,6 +84,32 @@ def netlist_copy(source, out, top, name):
     copy.write_text(f"// copy of {source}: top renamed, physical-only cells removed, every Vt mapped to R\n" + text)
     print(f"lockstep: netlist {name} {source}, {removed} fill, decap and tap cells taken out")
     return copy, ports
+
+
+def cell_models(out):
+    cells = sorted((Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell").glob(
+        "asap7sc7p5t_*_RVT_TT_*.v"))
+    if not cells:
+        fail("no cell models")
+    models = []
+    delayed = 0
+    for path in cells:
+        text, count = REGISTER_OUTPUT.subn(rf"\1buf #({CLOCK_TO_Q_NS}) (\2, \3);", path.read_text())
+        if not count:
+            models.append(path)
+            continue
+        # the delay is below the kit's 10 ps precision
+        text, scales = re.subn(r"^`timescale\s+1ns/10ps\b", "`timescale 1ns/1ps", text, flags=re.M)
+        if not scales:
+            fail(f"no 1ns/10ps timescale in {path}")
+        copy = out / path.name
+        copy.write_text(f"// copy of {path}: register and latch outputs delayed by {CLOCK_TO_Q_NS} ns\n" + text)
+        models.append(copy)
+        delayed += count
+    if not delayed:
+        fail("no register outputs found in the cell models")
+    print(f"lockstep: {delayed} register and latch outputs of the cell models delayed by {CLOCK_TO_Q_NS} ns")
+    return models
 
 
 def rtl_copies(src, out, top):
@@ -263,10 +298,7 @@ def main():
         netlists.append(copy)
     rtl = rtl_copies(arguments.src, out, arguments.top)
     wrap = wrapper(out, arguments.top, ports, [name for name, _, _ in compares])
-    cells = sorted((Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell").glob(
-        "asap7sc7p5t_*_RVT_TT_*.v"))
-    if not cells:
-        fail("no cell models")
+    cells = cell_models(out)
     macros = sorted((ROOT / "tb/macros").glob("*.v"))
     bench = [Path(arguments.src) / name for name in BENCH_SOURCES]
     for path in bench:
