@@ -28,3 +28,12 @@ eco2_release_base,401f8cd,signoff,0.0289,0.000,0.0087,0,0,16356,release run of r
 clean_eco2_base,9ac43ee (clean checkout; make signoff),signoff,0.0289,0.000,0.0087,0,0,16356,make signoff as one command on a clean checkout with an empty build folder and HOME: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 cells added removed resized or moved and 25 nets rerouted; final DEF and netlist byte for byte those of eco2_record_base
 clean_eco2_strip,9ac43ee (clean checkout; make signoff),signoff,0.0284,0.000,0.0087,0,0,16394,same make signoff run: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 cells added removed resized or moved and 26 nets rerouted; final DEF and netlist byte for byte those of eco2_record_strip; 1.0 and 1.1 hashes equal; the whole make signoff took 233 minutes
 eco2_release_strip,401f8cd,signoff,0.0284,0.000,0.0087,0,0,16394,release run of release 1.2 strip with the release bars and signoff/pending empty with nothing open: SIGNOFF PASS; 30 checks; record check 27 of 27 equal; frozen against 1.1 0 changes
+grade_trial1_base,before d76717e (no spares; no reset branch),route,0.0266,0.000,0.0069,0,0,16285,1.15 GHz grade trial at 869 ps on the 1.0 base die; figures of the flow after its ECO stage; floorplan check 61.92%; worst by class routed: inputs +25.7 ps; reset to ports +77.7 ps; grant loop +56.8 ps; SRAM reads +37.4 ps
+grade_trial1_strip,before d76717e (no spares; no reset branch),route,0.0168,0.000,0.0068,0,0,16327,strip script on grade_trial1_base; floorplan check 65.95%
+grade_trial2_base,d76717e,route,0.0284,0.000,0.0065,0,0,16407,32 spare groups (50.6 um2) and one reset driver per edge; repair merged the drivers back into the reset tree; floorplan check 62.38%
+grade_trial2_strip,d76717e,route,0.0350,0.000,0.0072,0,0,16527,strip of grade_trial2_base; floorplan check 66.76%
+grade_base,c970b65,route,0.0198,0.000,0.0064,0,0,16403,layout of record: reset branch of trunk and leaves kept out of repair; floorplan check 62.37%; SLVT 11.7%; reset to ports +59.0 ps
+grade_strip,c970b65,route,0.0107,0.000,0.0074,0,0,16434,strip script on grade_base; floorplan check 66.38%
+grade_record_base,c970b65,signoff,0.0206,0.000,0.0050,0,0,16212,recording run: SIGNOFF FAIL; 25 checks passed; coverage mutants and gatesim fail on the bench's reset_core run (14-cycle bound at 869 ps); bench open; power 245.4 mW; IR 1.762%; utilization 61.64%
+grade_diagnostic,c970b65,function,,,,,,,bench coverage and mutants with the reset_core run at the interface's bound for 869 ps (+ready_bound=15): all runs pass; lines 100%; branches 100%; mutants 30 of 30 and 20 of 20; no sign-off
+grade_record_strip,c970b65,signoff,0.0188,0.000,0.0073,0,0,16248,recording run of the grade's strip: SIGNOFF FAIL; 25 checks passed; coverage mutants and gatesim fail on the bench's reset_core run; bench open; frozen logic ports pin_order 0 changes; IR 1.901%; utilization 65.63%

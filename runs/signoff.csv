@@ -21,6 +21,31 @@ murdochite_sgs,setup_slack_ns,0.029765
 murdochite_sgs,synth_cells,101145
 murdochite_sgs,timed_endpoints,79591
 murdochite_sgs,wire_length_um,839580
+murdochite_sgs_1150,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs_1150,bench_busy_bank_completion_to_retire_cycles,13
+murdochite_sgs_1150,bench_cmd_ready_after_reset_cycles,14
+murdochite_sgs_1150,bench_completion_to_retire_cycles,7
+murdochite_sgs_1150,bench_cycles,9185
+murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_1k,4000
+murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_256_queued,2762
+murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_256_queued_192,1891
+murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_4k,230
+murdochite_sgs_1150,bench_subrequests_per_kcycle,2805
+murdochite_sgs_1150,cell_area_um2,16212.4
+murdochite_sgs_1150,core_area_um2,37261.4
+murdochite_sgs_1150,die_area_um2,38107.2
+murdochite_sgs_1150,excepted_endpoints,406
+murdochite_sgs_1150,exceptions,11
+murdochite_sgs_1150,hold_slack_ns,0.005009
+murdochite_sgs_1150,max_delays_ns,0.869
+murdochite_sgs_1150,period_ns,0.869
+murdochite_sgs_1150,power_mw,245.416
+murdochite_sgs_1150,setup_slack_ns,0.020617
+murdochite_sgs_1150,synth_cells,96033
+murdochite_sgs_1150,timed_endpoints,79623
+murdochite_sgs_1150,utilization_pct,61.641
+murdochite_sgs_1150,wire_length_um,860921
 murdochite_sgs_eco1,bench_aligned_subrequests_per_kcycle,4000
 murdochite_sgs_eco1,bench_busy_bank_completion_to_retire_cycles,13
 murdochite_sgs_eco1,bench_cmd_ready_after_reset_cycles,14
@@ -94,6 +119,31 @@ murdochite_sgs_strip,synth_cells,101145
 murdochite_sgs_strip,timed_endpoints,79591
 murdochite_sgs_strip,utilization_pct,65.9835
 murdochite_sgs_strip,wire_length_um,830613
+murdochite_sgs_strip_1150,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs_strip_1150,bench_busy_bank_completion_to_retire_cycles,13
+murdochite_sgs_strip_1150,bench_cmd_ready_after_reset_cycles,14
+murdochite_sgs_strip_1150,bench_completion_to_retire_cycles,7
+murdochite_sgs_strip_1150,bench_cycles,9185
+murdochite_sgs_strip_1150,bench_single_list_subrequests_per_kcycle_1k,4000
+murdochite_sgs_strip_1150,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs_strip_1150,bench_single_list_subrequests_per_kcycle_256_queued,2762
+murdochite_sgs_strip_1150,bench_single_list_subrequests_per_kcycle_256_queued_192,1891
+murdochite_sgs_strip_1150,bench_single_list_subrequests_per_kcycle_4k,230
+murdochite_sgs_strip_1150,bench_subrequests_per_kcycle,2805
+murdochite_sgs_strip_1150,cell_area_um2,16248
+murdochite_sgs_strip_1150,core_area_um2,35716.3
+murdochite_sgs_strip_1150,die_area_um2,36546.9
+murdochite_sgs_strip_1150,excepted_endpoints,406
+murdochite_sgs_strip_1150,exceptions,11
+murdochite_sgs_strip_1150,hold_slack_ns,0.007287
+murdochite_sgs_strip_1150,max_delays_ns,0.869
+murdochite_sgs_strip_1150,period_ns,0.869
+murdochite_sgs_strip_1150,power_mw,245.422
+murdochite_sgs_strip_1150,setup_slack_ns,0.018799
+murdochite_sgs_strip_1150,synth_cells,96033
+murdochite_sgs_strip_1150,timed_endpoints,79623
+murdochite_sgs_strip_1150,utilization_pct,65.6319
+murdochite_sgs_strip_1150,wire_length_um,854185
 murdochite_sgs_strip_eco1,bench_aligned_subrequests_per_kcycle,4000
 murdochite_sgs_strip_eco1,bench_busy_bank_completion_to_retire_cycles,13
 murdochite_sgs_strip_eco1,bench_cmd_ready_after_reset_cycles,14
