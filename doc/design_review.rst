@@ -7,7 +7,10 @@ simulation and in timing. Rows RL come from a reading of the landed layout scrip
 constraints and run records, and each ends with its resolution. Rows ER are the review of the
 release 1.1 plan (the read-ahead change as an ECO with spare cells), and rows RR come from a
 reading of release 1.0 before it. Rows MR are the review of the release 1.2 plan (the 1 KB
-element rate as a change in metal alone), and rows RS come from a reading of release 1.1. Each row gives a case that failed, its severity, the fix now in
+element rate as a change in metal alone), and rows RS come from a reading of release 1.1.
+Rows GR are the review of the release 1.3 plan (a 1.15 GHz grade of the 1.2 logic), and rows
+RG come from a reading of release 1.2 and from the grade's own runs. Each row gives a case
+that failed, its severity, the fix now in
 the specification, and the testbench run (``+test=NAME``) with the cases that cover it, or
 the flow run. A case is named by its label, which the testbench prints as a ``CASE`` line
 when the case starts. The protocol models are run by ``make model``.
@@ -459,3 +462,91 @@ when the case starts. The protocol models are run by ``make model``.
        before they start. A run over a folder that held a partial line wrote four lines and no
        more.
      - ``reports/final/timing.txt`` of the 1.2 base, made over a planted partial file
+   * - GR-1
+     - The outlines and pins are fixed, and the floorplan check allows 61 to 63% in the base
+       and 65 to 67% in the strip: 63% of 26,301 um2 leaves about 80 um2 over the 1.05 GHz
+       base without spares, the 1.1 strip sits at 66.97%, and at 952 ps repair already took
+       514 um2 of buffers, 50 um2 of sizing and 578 um2 of hold buffers.
+     - serious
+     - Fixed. The area budget is stated in the specification's release 1.3 plan. Repair swaps
+       thresholds before it sizes or buffers. The floorplan check ran on routed trials of
+       both revisions before the synthesis of record was chosen (61.92% and 65.95% without
+       spares), and the spare set (32 groups, 50.6 um2) was checked against the strip's
+       headroom after closure (152.6 um2 left below 67%).
+     - floorplan check of both grade layouts: 62.37% (base) and 66.38% (strip);
+       ``make grade-threshold-base``: SLVT 11.7% of the cells (run record "Release 1.3:
+       the 1.15 GHz grade")
+   * - GR-2
+     - The 1.05 GHz grade's worst path is the core reset to ch5_cpl_ready (+27 ps at 952 ps),
+       set by the reset net's wiring and load. With the absolute 480 ps budget the required
+       time falls by 83 ps at 869 ps, so the same arrival misses by about 56 ps.
+     - serious
+     - Fixed. The reset-to-port budgets are stated (359 ps east, 459 ps west, from the port
+       registers' mean clock arrival). The port gates take the core reset from a branch of
+       their own, a trunk driver for each edge and a leaf buffer for every four gates, kept
+       out of the repairs, and the branch was timed on placed and routed trials at 869 ps
+       before the layout of record (+80.1 ps placed, +77.7 ps routed without the branch).
+     - ``make grade-classes``: reset to the ports +59.0 ps on the routed base; whole sign-off
+       runs of both grade revisions
+   * - GR-3
+     - "Sustained rates rise with the clock" is false where list latency bounds the rate: 128
+       and 192 cycles at 952 ps are about 140 and 210 cycles at 869 ps, which gives about
+       1,727 per 1,000 cycles in the queued case, the same rate per second as the 1.05 GHz
+       grade.
+     - minor
+     - Fixed. The specification limits the claim to lane-bound rates and states the
+       latency-bound ones at 140 and 210 cycles by formula and by a run of a patched copy of
+       the bench: 2,526 and 1,730 (formula), 2,543 and 1,737 (run) for the queued case, 2,584
+       and 2,588 for the workload.
+     - ``make grade-latency-rates``; the bench on the grade's logic (floors in cycles)
+   * - GR-4
+     - The strip costs about 2 ps of setup and its script repairs only small misses, so a
+       grade base closed within a few picoseconds leaves the script a miss that it can't
+       repair.
+     - minor
+     - Fixed. The grade's base closes with +19.8 ps of setup at the slow corner in the flow,
+       and the unchanged strip script gives +10.7 ps on the strip.
+     - strip revision of the grade: frozen check, equivalence to the grade's frozen netlist,
+       whole sign-off run
+   * - RG-1
+     - The lockstep comparison built with the open simulator showed the 1.2 netlist differing
+       from the 1.2 RTL (a status read and a retire word one cycle apart) at three periods,
+       and the cause was not traced.
+     - minor
+     - Traced and fixed in the harness. The kit's register models and the netlist's clock tree
+       have no delay, and the open simulator evaluates register models in an order fixed at
+       build time, so a register can take a value that another register loaded at the same
+       edge (``g_lane[2].u_lane.elem_done_cmd[2]`` from ``present_cmd[2]`` at cycle 256). The
+       comparison's copies of the register models now delay every output by 1 ps, below the
+       4 ps least spacing of the two clocks' edges. Both simulators then show no difference on
+       the 1.2 netlist, and the netlist is not at fault.
+     - ``make eco2-unequal``; the open-simulator build recorded in the run record "Release 1.2:
+       the 1 KB element rate in metal alone" (0 differences at 0.952 and 1.0 ns, 19,925 before)
+   * - RG-2
+     - The GDS files carried dates, so the release hashes left the GDS out and the 1.2 clean
+       run compared geometry by hand.
+     - minor
+     - Fixed. The stream script writes no dates (zero time stamps in the library and cell
+       records), and the hash list covers the final DEF, netlist and GDS of the six released
+       layouts. A rebuild of the 1.0 base in a scratch folder gave the listed DEF, netlist and
+       GDS byte for byte.
+     - ``make check-release-hashes`` and ``check-release-hashes-bad``
+   * - RG-3
+     - The README had grown to 290 lines, and its first table stood under Release 1.0.
+     - minor
+     - Fixed. The README gives the design, one picture and one table of targets against
+       results for the newest release of each grade, and how each release is rebuilt. The
+       release narratives are in "Murdochite-SGS releases".
+     - README
+   * - RG-4
+     - The locked bench bounds cmd_ready after a core reset at 14 clk_core cycles, the
+       interface specification's count at 952 ps. At 869 ps the same count is 15 (the hclk
+       part takes nine core edges instead of eight), and the reset_core run fails on the
+       grade's logic in three transfers that take 15. The coverage and mutant checks, which
+       need every run to pass, cannot run on the grade.
+     - serious
+     - None in the design: the interface bound holds (15 edges are 13.0 ns against 13.6 ns),
+       the bench is locked and the grade's design file keeps the 1.2 arguments. The
+       specification states the count at 869 ps, and the run is a listed miss in
+       signoff/pending, so the grade is not signed off.
+     - bench reset_core on the grade's logic (fails, listed); ``make grade-bench``
