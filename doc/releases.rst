@@ -581,17 +581,19 @@ Make targets
 Continuous integration
 ----------------------
 
-The test command, ``bash .ci/run``, runs ``make ci-function``, the 1.1 bench
-(``make ci-function-eco1``: the sign-off command's lock, design and bench checks on the 1.1
-logic, and the 1.1 bench on the 1.0 logic), the 1.2 bench (``make ci-function-eco2``: the
-same checks on the 1.2 logic, the 1.2 bench on the 1.1 logic, the reader swap and the slot
-watch), ``make ci``, ``make ci-early``, the four-state reset check, ``make equivalence``, the
-scan shift, the strip revision through detailed routing with its equivalence to the RTL, the
-grade's bench (``make ci-function-grade``, whose reset_core run is a listed miss) and the
-grade's base through detailed routing with its route check and its equivalence to the grade's
-RTL (``make ci-grade``). It ends with a line of passed and failed steps. In a clean clone of commit b014d76 with an
-empty build folder and an empty ``HOME`` its ten steps passed in 1,926 seconds (32 minutes),
-the 1.2 bench step taking 134 of them. The strip's early check (about 6 minutes more), its
-equivalence to the frozen netlist, its scan shift, the pin comparison of the final layouts
-and the hand-off views run only in ``make signoff``, and so do the 1.1 and 1.2 ECOs, their own
-checks and their coverage and mutants, since they would take CI well past its 30 minutes.
+The test command, ``bash .ci/run``, runs ``make ci-function``, the 1.1 bench (``make
+ci-function-eco1``: the sign-off command's lock, design and bench checks on the 1.1 logic, and
+the 1.1 bench on the 1.0 logic), the 1.2 bench (``make ci-function-eco2``: the same checks on
+the 1.2 logic, the 1.2 bench on the 1.1 logic, the reader swap and the slot watch), ``make
+ci``, ``make ci-early``, the four-state reset check, ``make equivalence``, the scan shift, the
+strip revision through detailed routing with its equivalence to the RTL, the grade's bench
+(``make ci-function-grade``, whose reset_core run is a listed miss) and the grade's base
+through detailed routing with its route check and its equivalence to the grade's RTL (``make
+ci-grade``). It ends with a line of passed and failed steps. In a clean clone of commit
+30fa648 with an empty build folder and an empty ``HOME`` its twelve steps passed in 2,323
+seconds (39 minutes), the scan shift taking 659 of them and the grade's two steps 339. The
+strip's early check (about 6 minutes more), its equivalence to the frozen netlist, its scan
+shift, the pin comparison of the final layouts and the hand-off views run only in ``make
+signoff``, and so do the 1.1 and 1.2 ECOs, their own checks and their coverage and mutants,
+and the grade's strip, own checks and hand-off views. With the grade's two steps CI takes 39
+minutes, over its aim of 30.

@@ -227,3 +227,15 @@ Hold is +5.0 ps on the base (fast corner, shift mode, from the input ch6_cpl_dat
 reads +86.0 ps (base) and +87.9 ps (strip) in the sign-off runs, against +59.0 ps in the own
 class report on the routed base, which takes the port reference from the constraints read in
 a session of the router. The difference of about 27 ps was not traced.
+
+Earlier releases and CI
+-----------------------
+
+The grade changed the floorplan and placement scripts (the fixed die, the reset branch and
+the spare cells, each only where the grade's settings ask for it) and the stream script
+(no dates). In a clean clone of commit 30fa648 with an empty build folder and an empty
+``HOME``, ``bash .ci/run`` passed its twelve steps in 2,323 seconds, and
+``make check-release-hashes`` then rebuilt the 1.1 and 1.2 layouts on CI's 1.0 layouts and
+found all 18 listed hashes equal, the final DEF, netlist and GDS of each of the six layouts.
+``make check-release-hashes-bad`` failed on a changed hash as it must. ``make signoff`` as one
+command from a clean checkout was not run on the grade's commit.

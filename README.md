@@ -66,7 +66,8 @@ to the views' own, so the drop is pessimistic.
 Releases 1.0, 1.1 and 1.2 are signed off in both revisions, each configuration with SIGNOFF
 PASS in a whole run with the release bars. Their figures above come from the 1.2 layouts of
 commit 401f8cd. The rebuilt 1.0, 1.1 and 1.2 layouts are held to their released hashes, now
-with the GDS, which is written without dates.
+with the GDS, which is written without dates: in a clean clone of commit 30fa648 all 18
+hashes of their final DEFs, netlists and GDS matched.
 
 Release 1.3, the 1.15 GHz grade, is not signed off. Both revisions pass every layout,
 timing, power and drop check of the sign-off command, and the own checks, on the layouts of
