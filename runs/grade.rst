@@ -165,9 +165,18 @@ so the count is 15, and the grade's logic, the unchanged 1.2 RTL, takes 15 in tr
 and 9 of the run. The design meets the interface's bound (13.0 ns against 13.6 ns), the bench
 files are locked and the design file keeps the 1.2 arguments, so the run is a miss listed in
 ``signoff/pending``, with the gate-level, coverage and mutant checks behind it. The rows for
-those three were added after the recording runs, which therefore end in SIGNOFF FAIL; with
-the rows in place the same results end in SIGNOFF OPEN. The release bars need nothing open
-and were not applied.
+those three were added after the recording runs, which therefore end in SIGNOFF FAIL. A
+whole run of the base with the rows in place, on the same layout and commit 38491f0, ended
+open, and its record check found the figures within 2% of the recording run::
+
+   OPEN  coverage     1 of 2 items passed
+   OPEN  bench        16 of 17 items passed
+   OPEN  mutants      0 of 1 items passed
+   PASS  record       27 of 27 items passed
+   SIGNOFF OPEN murdochite_sgs_1150 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+
+The strip was not run again with the rows in place. The release bars need nothing open and
+were not applied.
 
 A copy of the design file whose reset_core run takes the interface's bound at 869 ps
 (``+ready_bound=15``, ``make grade-function-diagnostic``) passes every run of the bench
