@@ -118,6 +118,98 @@ the trunk and a leaf and closes with 59.0 ps, where the budget from the mean clo
 the port registers is 359 ps east and 459 ps west. Its 59.0 ps against 77.7 ps in trial 1
 come from the clock of the synchronizer's last stage, which arrives 42 ps after the mean.
 
+Threshold share by unit on the base (``make grade-threshold-base``; cells that synthesis left
+without a unit name take the unit of the nearest named register, and units under 1,000
+cells are left out of the table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or layout group
+     - Cells
+     - SLVT
+     - LVT
+     - RVT
+   * - g_channel
+     - 42,306
+     - 13.6%
+     - 22.5%
+     - 63.8%
+   * - g_lane
+     - 8,361
+     - 3.1%
+     - 16.0%
+     - 80.9%
+   * - u_cdc
+     - 1,196
+     - 6.3%
+     - 4.7%
+     - 89.0%
+   * - u_dispatch
+     - 1,601
+     - 2.2%
+     - 8.7%
+     - 89.1%
+   * - u_fetch
+     - 15,364
+     - 2.1%
+     - 5.5%
+     - 92.4%
+   * - u_intake
+     - 3,003
+     - 3.9%
+     - 18.1%
+     - 78.0%
+   * - u_open_count
+     - 16,429
+     - 12.0%
+     - 27.4%
+     - 60.7%
+   * - u_retire
+     - 4,970
+     - 30.4%
+     - 12.3%
+     - 57.3%
+   * - u_xbar
+     - 2,050
+     - 7.9%
+     - 7.5%
+     - 84.6%
+   * - layout clock tree
+     - 743
+     - 0.0%
+     - 100.0%
+     - 0.0%
+   * - layout hold repair
+     - 7,541
+     - 0.2%
+     - 0.0%
+     - 99.8%
+   * - layout port buffers
+     - 1,235
+     - 3.2%
+     - 2.8%
+     - 94.1%
+   * - layout spares
+     - 432
+     - 51.9%
+     - 37.0%
+     - 11.1%
+   * - layout timing repair
+     - 8,829
+     - 32.7%
+     - 12.2%
+     - 55.2%
+   * - total
+     - 114,728
+     - 11.7%
+     - 17.2%
+     - 71.1%
+
+Of the 13,419 SLVT cells the channel slices hold 43%, timing repair 22%, the open-channel
+array 15% and the retire unit 11%, which has the highest share of its own cells (30.4%).
+Hold repair is regular-threshold, and the clock tree LVT.
+
 Spare cells
 -----------
 
