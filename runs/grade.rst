@@ -267,8 +267,9 @@ open, and its record check found the figures within 2% of the recording run::
    PASS  record       27 of 27 items passed
    SIGNOFF OPEN murdochite_sgs_1150 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
 
-The strip was not run again with the rows in place. The release bars need nothing open and
-were not applied.
+A whole run of the strip with the rows in place (commit b0b65a3) ended the same way:
+SIGNOFF OPEN, 26 passed, open bench, coverage, mutants and gatesim, record 27 of 27. The
+release bars need nothing open and were not applied.
 
 A copy of the design file whose reset_core run takes the interface's bound at 869 ps
 (``+ready_bound=15``, ``make grade-function-diagnostic``) passes every run of the bench

@@ -39,3 +39,4 @@ grade_diagnostic,c970b65,function,,,,,,,bench coverage and mutants with the rese
 grade_record_strip,c970b65,signoff,0.0188,0.000,0.0073,0,0,16248,recording run of the grade's strip: SIGNOFF FAIL; 25 checks passed; coverage mutants and gatesim fail on the bench's reset_core run; bench open; frozen logic ports pin_order 0 changes; IR 1.901%; utilization 65.63%
 clean_clone_hashes,30fa648 (clean clone: bash .ci/run then make check-release-hashes),hashes,,,,,,,the six layouts of releases 1.0 to 1.2 rebuilt from a clean clone with an empty build folder: all 18 listed hashes of final DEF netlist and GDS equal; check-release-hashes-bad fails on a changed hash as it must; CI 12 of 12 steps in 2323 s before it
 grade_open_base,38491f0 (layout of c970b65),signoff,0.0206,0.000,0.0050,0,0,16212,whole run of the grade's base with the open list in place: SIGNOFF OPEN; 26 checks passed; open bench coverage mutants gatesim (the bench's reset_core run); record check 27 of 27 equal
+grade_open_strip,b0b65a3 (layout of c970b65),signoff,0.0188,0.000,0.0073,0,0,16248,whole run of the grade's strip with the open list in place: SIGNOFF OPEN; 26 checks passed; open bench coverage mutants gatesim (the bench's reset_core run); record check 27 of 27 equal

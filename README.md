@@ -44,8 +44,8 @@ their full tables of targets are in [Murdochite-SGS releases](doc/releases.rst).
 | completion-to-retire latency | at most 9 cycles | 7 cycles (S) | 7 cycles (S) | 7 cycles (G) | 7 cycles (G) |
 | final netlist equal to the release's RTL | proved | proved (S, F) | proved (S, F) | proved (F) | proved (F) |
 | pin comparison with the base | west, south, east unmoved, north in order | | passes (F) | no pin moved against the 1.0 base (F) | passes (F) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars (R) | SIGNOFF PASS, 30 checks, release bars (R) | not signed off: SIGNOFF OPEN, 26 checks pass, bench, coverage, mutants and gatesim open on the reset_core run (O) | not signed off: 25 checks pass; bench open, coverage, mutants and gatesim failed on the reset_core run before their rows were listed (G) |
-| runs, commit | | S `eco2_record_base`, R `eco2_release_base`, F own checks, of 401f8cd; C `clean_eco2_base` of 9ac43ee | S `eco2_record_strip`, R `eco2_release_strip`, F own checks, of 401f8cd; C `clean_eco2_strip` of 9ac43ee | G `grade_record_base`, O `grade_open_base`, F own checks, of c970b65 | G `grade_record_strip`, F own checks, of c970b65 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars (R) | SIGNOFF PASS, 30 checks, release bars (R) | not signed off: SIGNOFF OPEN, 26 checks pass, bench, coverage, mutants and gatesim open on the reset_core run (O) | not signed off: SIGNOFF OPEN, 26 checks pass, bench, coverage, mutants and gatesim open on the reset_core run (O) |
+| runs, commit | | S `eco2_record_base`, R `eco2_release_base`, F own checks, of 401f8cd; C `clean_eco2_base` of 9ac43ee | S `eco2_record_strip`, R `eco2_release_strip`, F own checks, of 401f8cd; C `clean_eco2_strip` of 9ac43ee | G `grade_record_base`, O `grade_open_base`, F own checks, of c970b65 | G `grade_record_strip`, O `grade_open_strip`, F own checks, of c970b65 |
 
 The run names are those of [runs/runs.csv](runs/runs.csv). S is the recording sign-off run,
 whose figures stand in [runs/signoff.csv](runs/signoff.csv), and R the release run with the
@@ -54,8 +54,8 @@ release bars, both on the layouts that make built from commit 401f8cd
 commit ([Release 1.2: the 1 KB element rate in metal alone](runs/eco2.rst)), and C the clean
 `make signoff` run of commit 9ac43ee, whose final DEFs and netlists are byte for byte those
 of 401f8cd ([Three releases from a clean checkout](runs/clean_signoff_1_2.rst)). In the 1.15 GHz
-columns G is the grade's recording sign-off run, O a whole run of the base with the open list
-of commit 38491f0, and F the own checks, all on the layouts of commit c970b65 ([Release 1.3: the 1.15 GHz grade](runs/grade.rst)); the grade's power and
+columns G is the grade's recording sign-off run, O a whole run with the open list (commits
+38491f0 and b0b65a3), and F the own checks, all on the layouts of commit c970b65 ([Release 1.3: the 1.15 GHz grade](runs/grade.rst)); the grade's power and
 drop take 2.2 mW for each 128x64 macro and 3.9 mW for the context table. "Met" gives
 a check's verdict where the record holds no figure. Timing, power and drop rest on the
 abstract SRAM views and are estimates. The power adds the specification's fixed macro power
