@@ -1,13 +1,25 @@
-# Release 1.3: the 1.2 logic as a 1.15 GHz grade, a new implementation on the base outline and pins
+# Release 1.4: the 1.2 logic with registered resets at the crossings, a new implementation on the base
+# outline and pins at each speed grade. The 1.15 GHz grade is the default; GRADE_1050 selects the
+# 1.05 GHz one, which an outer make passes down to every inner make.
 
+GRADE_NAME ?= 1150
 GRADE_BUILD ?= build/grade
+GRADE_SDC ?= constraints/func_1150.sdc
+GRADE_PERIOD_NS ?= 0.869
+GRADE_LOGIC ?= eco/design_1150.json
+GRADE_1050 := GRADE_NAME=1050 GRADE_BUILD=build/grade_1050 GRADE_SDC=constraints/func.sdc GRADE_PERIOD_NS=0.952 \
+  GRADE_LOGIC=eco/design_1050.json
+
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_BASE := $(GRADE_BUILD)/base
 GRADE_STRIP := $(GRADE_BUILD)/strip
-GRADE_RTL_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH)
+ECO4_RTL_PATCH := eco/rtl_1_4.patch
+GRADE_RTL_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH) $(ECO4_RTL_PATCH)
+GRADE_SIGNOFF_CONFIG := signoff/murdochite_sgs_$(GRADE_NAME).toml
+GRADE_STRIP_SIGNOFF_CONFIG := signoff/murdochite_sgs_strip_$(GRADE_NAME).toml
 
-# settings of the grade, by stage; the 1.05 GHz settings of the Makefile stay as they are
-GRADE_SETTINGS = BUILD=$(GRADE_BASE) RTL_LIST=$(GRADE_SRC)/files_root.f FUNC_SDC=constraints/func_1150.sdc \
+# settings of the grade, by stage; the settings of the 1.0 flow in the Makefile stay as they are
+GRADE_SETTINGS = BUILD=$(GRADE_BASE) RTL_LIST=$(GRADE_SRC)/files_root.f FUNC_SDC=$(GRADE_SDC) \
   FLOORPLAN_DIE="222.264 171.450" PORT_RESET_BRANCH=1 SPARE_GRID="5 4" SPARE_UNITS="u_fetch u_dispatch u_retire" \
   STRIP_BASE=$(GRADE_BASE) STRIP_BUILD=$(GRADE_STRIP)
 
@@ -106,13 +118,15 @@ grade-threshold-bad:
 
 # hand-off views of both revisions beside the earlier releases', made by the inner make so that they
 # take the grade's constraints
-$(eval $(call handoff_revision,base_1.3,$(GRADE_BASE)))
-$(eval $(call handoff_revision,strip_1.3,$(GRADE_STRIP)))
+$(eval $(call handoff_revision,base_$(GRADE_NAME),$(GRADE_BASE)))
+$(eval $(call handoff_revision,strip_$(GRADE_NAME),$(GRADE_STRIP)))
 
-.PHONY: grade-handoff
+.PHONY: grade-handoff grade-handoff-1050
 grade-handoff: $(GRADE_SRC)/applied.txt
-	$(GRADE_MAKE) handoff-base_1.3 handoff-strip_1.3
-handoff: grade-handoff
+	$(GRADE_MAKE) handoff-base_$(GRADE_NAME) handoff-strip_$(GRADE_NAME)
+grade-handoff-1050:
+	$(MAKE) --no-print-directory $(GRADE_1050) grade-handoff
+handoff: grade-handoff grade-handoff-1050
 
 # worst path of each class on the placed trial and on the routed base
 .PHONY: grade-classes
@@ -121,8 +135,8 @@ grade-classes: $(GRADE_SRC)/applied.txt
 
 # picture of the grade base's cells and macros, drawn as the 1.0 pictures
 .PHONY: grade_picture
-grade_picture: runs/layout_1150.png
-runs/layout_1150.png: $(GRADE_BASE)/final.gds flow/image.tcl
+grade_picture: runs/layout_$(GRADE_NAME).png
+runs/layout_$(GRADE_NAME).png: $(GRADE_BASE)/final.gds flow/image.tcl
 	@mkdir -p $(GRADE_BASE)/images
 	IMAGE_DEF=$(GRADE_BASE)/final.def IMAGE_PNG=$(GRADE_BASE)/images/cells.png IMAGE_POWER=0 IMAGE_ROUTING=0 \
 	IMAGE_RESOLUTION=0.1 $(LAYOUT_VIEWER) flow/image.tcl > $(GRADE_BASE)/logs/image_cells.log 2>&1

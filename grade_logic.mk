@@ -1,6 +1,5 @@
-# Release 1.3: the bench of the grade's logic at 869 ps, and the latency-bound rates of the same memory
+# the bench of the grade's logic at its own clock, and the latency-bound rates of the same memory at 869 ps
 
-GRADE_PERIOD_NS := 0.869
 GRADE_LATENCY_SRC := $(GRADE_BUILD)/src_latency
 GRADE_LATENCY_PATCH := eco/bench_latency_1_3.patch
 
@@ -21,7 +20,7 @@ grade-latency-rates: $(GRADE_LATENCY_SRC)/applied.txt
 	@status=0; \
 	for run in workload single_list; do \
 	  $(MAKE) --no-print-directory -C $(GRADE_LATENCY_SRC) -f tb/bench.mk \
-	    BENCH_DIR=$(CURDIR)/$(GRADE_BUILD)/bench_latency BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) bench-$$run || status=1; \
+	    BENCH_DIR=$(CURDIR)/$(GRADE_BUILD)/bench_latency BENCH_PERIOD_NS=0.869 bench-$$run || status=1; \
 	  grep -s -e '^CASE' -e '^FIGURE' $(GRADE_BUILD)/bench_latency/logs/$$run.log; \
 	done; \
 	exit $$status
@@ -36,8 +35,8 @@ GRADE_DIAGNOSTIC := $(GRADE_BUILD)/diagnostic
 .PHONY: grade-function-diagnostic
 grade-function-diagnostic: $(GRADE_SRC)/applied.txt
 	@mkdir -p $(GRADE_DIAGNOSTIC)
-	sed 's|"+test=reset_core +cases=|"+test=reset_core +ready_bound=15 +cases=|' eco/design_1_3.json \
+	sed 's|"+test=reset_core +cases=|"+test=reset_core +ready_bound=15 +cases=|' $(GRADE_LOGIC) \
 	  > $(GRADE_DIAGNOSTIC)/design_ready_15.json
-	test $$(diff eco/design_1_3.json $(GRADE_DIAGNOSTIC)/design_ready_15.json | grep -c '^>') -eq 1
+	test $$(diff $(GRADE_LOGIC) $(GRADE_DIAGNOSTIC)/design_ready_15.json | grep -c '^>') -eq 1
 	-signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 --only bench,coverage,mutants \
 	  -D logic=$(GRADE_DIAGNOSTIC)/design_ready_15.json --out $(GRADE_DIAGNOSTIC)/signoff

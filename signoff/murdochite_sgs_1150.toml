@@ -1,10 +1,10 @@
 include = "signoff/murdochite_sgs_1150.limits.toml"
-# the 1.2 logic at 869 ps: the RTL and bench of the grade's copy that make writes under build/grade/src
+# the 1.4 logic at 869 ps: the RTL and bench of the grade's copy that make writes under build/grade/src
 design = "$logic"
 
 # the grade's build, and the 1.0 base whose final layout fixes its outline and pins
 [vars]
-logic = "eco/design_1_3.json"
+logic = "eco/design_1150.json"
 build = "build/grade/base"
 slot = "build/flow"
 
@@ -13,7 +13,7 @@ synth = "$build/1_synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# The grade drops into the slot of the 1.05 GHz base: the same die, and every port on the same edge,
+# The grade drops into the slot of the 1.0 base: the same die, and every port on the same edge,
 # layer, place and order.
 [frozen]
 start = "$slot/final.def"

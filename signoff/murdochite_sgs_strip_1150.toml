@@ -1,10 +1,10 @@
 include = "signoff/murdochite_sgs_1150.limits.toml"
-# the 1.2 logic at 869 ps: the RTL and bench of the grade's copy that make writes under build/grade/src
+# the 1.4 logic at 869 ps: the RTL and bench of the grade's copy that make writes under build/grade/src
 design = "$logic"
 
 # the grade's base build, whose frozen netlist and final layout the strip revision is held to
 [vars]
-logic = "eco/design_1_3.json"
+logic = "eco/design_1150.json"
 base = "build/grade/base"
 build = "build/grade/strip"
 
