@@ -341,3 +341,4 @@ include eco2.mk
 include grade.mk
 include grade_logic.mk
 include ci.mk
+include crossing.mk

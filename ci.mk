@@ -24,15 +24,45 @@ ci-function-eco2: $(ECO2_SRC)/applied.txt eco2-reason eco2-fault eco2-last-entry
 	signoff run signoff/murdochite_sgs_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	  --out build/ci/function_eco2
 
-# the bench of the 1.15 GHz grade on its logic at 869 ps
-.PHONY: ci-function-grade ci-grade
-ci-function-grade: $(GRADE_SRC)/applied.txt
-	signoff run signoff/murdochite_sgs_1150.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
-	  --out build/ci/function_grade
+# release 1.4 at both speed grades: the bench of each on its logic at its own clock, with coverage and
+# mutants at 1.05 GHz, where every run of the bench passes
+.PHONY: ci-function-1050 ci-function-1150 ci-1050 ci-1050-strip ci-1150 ci-grade-1050 ci-early-grade ci-grade-strip
 
-# the grade's base through detailed routing and its last repairs, with the route check, the equivalence
+ci-function-1050:
+	$(MAKE) --no-print-directory $(GRADE_1050) build/grade_1050/src/applied.txt
+	signoff run signoff/murdochite_sgs_1050.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/ci/function_1050
+
+ci-function-1150: $(GRADE_SRC)/applied.txt
+	signoff run signoff/murdochite_sgs_1150.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/ci/function_1150
+
+# the 1.05 GHz base through detailed routing and its last repairs, with the flow's checks and their bad
+# cases, the early check of the placed layout, the reset simulation, the scan shift and the equivalence
+# of its final netlist; then its strip revision
+ci-1050:
+	$(MAKE) --no-print-directory $(GRADE_1050) ci-grade-1050
+
+ci-grade-1050: $(GRADE_SRC)/applied.txt
+	$(GRADE_MAKE) ci xprop_reset
+	$(MAKE) --no-print-directory equivalence-grade-base grade-scan-shift-base grade-slot-pins-bad \
+	  grade-threshold-bad ci-early-grade
+
+ci-early-grade: $(GRADE_SRC)/applied.txt
+	$(GRADE_MAKE) $(GRADE_BASE)/7_place.def
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(GRADE_BASE)/7_place.def \
+	  --out build/ci/early_$(GRADE_NAME)
+
+ci-1050-strip:
+	$(MAKE) --no-print-directory $(GRADE_1050) ci-grade-strip
+
+ci-grade-strip: $(GRADE_SRC)/applied.txt
+	$(GRADE_MAKE) strip-route check-strip-route compare-pins-bad
+	$(MAKE) --no-print-directory equivalence-grade-strip
+
+# the 1.15 GHz base through detailed routing and its last repairs, with the route check, the equivalence
 # of its final netlist, and the checks of its own scripts on bad inputs
-ci-grade: $(GRADE_SRC)/applied.txt
+ci-1150: $(GRADE_SRC)/applied.txt
 	$(GRADE_MAKE) check_route
 	$(MAKE) --no-print-directory equivalence-grade-base grade-slot-pins-bad grade-threshold-bad
 
@@ -135,18 +165,21 @@ signoff-1.0: signoff-base signoff-strip
 signoff-1.1: signoff-eco1-base signoff-eco1-strip
 signoff-1.2: signoff-eco2-base signoff-eco2-strip
 
-# release 1.3, the 1.15 GHz grade: the bench on the grade's logic, the latency-bound rates, the layouts
-# of both revisions with their checks and equivalence, the worst path of each class, the hand-off views,
-# then both sign-off runs. Two runs side by side, with a simulation of 5 to 10 GB beside them, filled
-# the machine's 47 GB, and the kernel stopped one of them twice, so they run one after the other; a
-# failing first run does not stop the second.
-GRADE_SIGNOFF_CONFIG := signoff/murdochite_sgs_1150.toml
-GRADE_STRIP_SIGNOFF_CONFIG := signoff/murdochite_sgs_strip_1150.toml
-
-.PHONY: signoff-1.3 signoff-grade-checks grade-misses release-1.3
+# Release 1.4 at both speed grades: the bench on each grade's logic, the layouts of both revisions with
+# their checks and equivalence, the worst path of each class, the hand-off views, then the four sign-off
+# runs one after the other, since one whole run takes about half of the machine's memory at its peak. A
+# failing run does not stop the next. At 1.15 GHz the latency-bound rates, the listed bench miss and the
+# coverage and mutant diagnostic run as well.
+.PHONY: signoff-1.4 signoff-1050 signoff-1150 signoff-grade-checks signoff-checks-1050 signoff-checks-1150 \
+  grade-misses release-1.4
 
 signoff-grade-checks: grade-base-checks grade-strip-checks equivalence-grade-base equivalence-grade-strip \
-  grade-latency-rates grade-classes grade-handoff grade-misses grade-function-diagnostic
+  grade-classes grade-handoff
+
+signoff-checks-1050:
+	$(MAKE) --no-print-directory $(GRADE_1050) signoff-grade-checks grade-bench
+
+signoff-checks-1150: signoff-grade-checks grade-latency-rates grade-misses grade-function-diagnostic
 
 # The locked bench bounds cmd_ready after a core reset at 14 clk_core cycles, the interface's count at
 # 952 ps, where 869 ps gives 15. Its reset_core run fails on the grade's logic for that reason alone; it
@@ -154,23 +187,34 @@ signoff-grade-checks: grade-base-checks grade-strip-checks equivalence-grade-bas
 grade-misses:
 	-$(MAKE) --no-print-directory grade-bench
 
-signoff-1.3: signoff-grade-checks
+define signoff_grade_runs
 	status=0; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_1150 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(GRADE_STRIP_SIGNOFF_CONFIG) -j 4 --out build/signoff/murdochite_sgs_strip_1150 $(SIGNOFF_FLAGS) \
+	signoff run signoff/murdochite_sgs_$(1).toml -j 4 --out build/signoff/murdochite_sgs_$(1) $(SIGNOFF_FLAGS) \
 	  || status=1; \
+	signoff run signoff/murdochite_sgs_strip_$(1).toml -j 4 --out build/signoff/murdochite_sgs_strip_$(1) \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+endef
+
+signoff-1050: crossing-checks signoff-checks-1050
+	$(call signoff_grade_runs,1050)
+
+signoff-1150: crossing-checks signoff-checks-1150
+	$(call signoff_grade_runs,1150)
+
+signoff-1.4:
+	status=0; \
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" signoff-1050 || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" signoff-1150 || status=1; \
 	exit $$status
 
-# every layout of the four releases from the sources, the 1.0, 1.1 and 1.2 ones checked against the
-# released hashes, then the grade signed off
-signoff: check-release-hashes check-release-hashes-bad
-	$(MAKE) --no-print-directory signoff-1.3
+# every layout of release 1.4 from the sources, and the 1.0 base, whose final layout fixes the outline and
+# pins of both grades; the ECOs of releases 1.1 and 1.2 are no part of it
+signoff: signoff-1.4
 
-release: SIGNOFF_FLAGS = --release
-release: check-release-hashes check-release-hashes-bad
-	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--release signoff-1.3
-release-1.3: SIGNOFF_FLAGS = --release
-release-1.3: signoff-1.3
+release: release-1.4
+release-1.4: SIGNOFF_FLAGS = --release
+release-1.4: signoff-1.4
 release-1.0: SIGNOFF_FLAGS = --release
 release-1.0: signoff-1.0
 release-1.1: SIGNOFF_FLAGS = --release

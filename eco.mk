@@ -119,4 +119,3 @@ eco1-patch-check: equivalence-eco1-patch-base equivalence-eco1-patch-strip equiv
 $(eval $(call handoff_revision,base_1.1,$(ECO_BUILD)/base))
 $(eval $(call handoff_revision,strip_1.1,$(ECO_BUILD)/strip))
 handoff-1.1: handoff-base_1.1 handoff-strip_1.1
-handoff: handoff-1.1

@@ -231,7 +231,6 @@ eco2-checks: $(ECO2_CHECKS_base) $(ECO2_CHECKS_strip) $(ECO2_BUILD)/compare_pins
 $(eval $(call handoff_revision,base_1.2,$(ECO2_BUILD)/base))
 $(eval $(call handoff_revision,strip_1.2,$(ECO2_BUILD)/strip))
 handoff-1.2: handoff-base_1.2 handoff-strip_1.2
-handoff: handoff-1.2
 
 # the rebuilt layouts of the three releases are the released ones, GDS included
 RELEASE_HASHES := signoff/release_hashes.sha256

@@ -29,7 +29,7 @@ handoff_sdc_runs = { HANDOFF_DB=$(1) HANDOFF_SPEF=$(2) HANDOFF_SDC=$(3) CORNERS=
 .PHONY: handoff handoff-base handoff-strip handoff_checks_bad check_lef_pins_bad check_liberty_arcs_bad \
   check_handoff_sdc_bad
 
-handoff: handoff-base handoff-strip
+handoff-1.0: handoff-base handoff-strip
 
 # views and checks of one revision: $(1) its name, $(2) the folder of its final database
 define handoff_revision
