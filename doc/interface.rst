@@ -235,10 +235,11 @@ Subrequest (ch<c>_sub_data)
      - from the command
    * - 62
      - element last
-     - last piece of its element
+     - last piece of its element, or of the part that rule 2 issues
    * - 63
      - command last
-     - last piece of the command's final data element
+     - last piece of the element at which the command ends. A command that ends at an
+       element that issues nothing (rules 4, 6, 7 and 8) has no piece with this bit
 
 Completion (ch<c>_cpl_data)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,10 +374,10 @@ Example. With G = 0 (256 B) and the reset fold mask 0x7FF, a data element at
      - 0x2_468A_D000
      - 0x40A0_FE02_468A_D000
 
-The last row has the element-last bit set, and the command-last bit is also set if this
-element carries the command's last byte. With the fold mask 0 the first piece goes to
-channel 7 and the others stay where they are. With G = 2 (1 KB) the element is cut only
-at 0x12_3456_8000, into pieces of 128 and 640 bytes, both on channel 0.
+The last row has the element-last bit set, and the command-last bit also if the command
+ends at this element. With the fold mask 0 the first piece goes to channel 7 and the others
+stay where they are. With G = 2 (1 KB) the element is cut only at 0x12_3456_8000, into
+pieces of 128 and 640 bytes, both on channel 0.
 
 End of a command
 ~~~~~~~~~~~~~~~~
@@ -400,10 +401,11 @@ order, with R the bytes still allowed.
    L > 0 starts the count again. A last element of length 0 is not counted, and ends the
    command with LEN_ERR because R > 0.
 8. A data element with L > 0 and A + L - 1 >= 2^44 (computed in at least 65 bits) is not
-   issued, and the command ends with ADDR_ERR.
+   issued, and the command ends with ADDR_ERR. This is checked over the whole L, also when
+   L > R.
 
 A command ends exactly once. Nothing more of it is issued after its end, and the rest of
-its list is not read. A link element makes the next read start at its address, and
+its list is not used. A link element makes the next read start at its address, and
 elements after a link in the same burst are not used.
 
 AXI4 read master
@@ -414,9 +416,11 @@ The block reads each list in bursts of 1 to 4 beats (2 to 8 elements) that never
 are outstanding. Room for a burst is reserved in the 32-element buffer before its AR is
 sent, so m_axi_rready is high whenever the core is out of reset. The next command's list
 can be read while the current one is still being read (see "List read-ahead"). A list is
-read ahead of the elements seen so far, so up to three bursts past a link, a last element or
-the end of the command can be outstanding, and their beats are taken and dropped. The block never reads
-a list again after its command has ended.
+read ahead of the elements seen so far, so up to four bursts past a link, a last element or
+the end of the command can be outstanding, and their beats are taken and dropped. Bursts
+past the end can lie at the target of a link that comes after it. The block never reads a
+list again once it has ended the command, which it does before any piece of the element at
+which the command ends is issued.
 
 An R beat with m_axi_rid other than 0, or one that arrives when no burst has completed its
 AR handshake, is dropped and counted in STRAY_RBEATS. m_axi_rlast must be high on the last
@@ -445,9 +449,10 @@ The sustained rate depends on the traffic. The figures below were measured with 
 latency of 128 cycles unless stated, fold mask 0x7FF, one subrequest a cycle taken at every
 port, and a window that leaves out the start and the end of the traffic. The SoC needs 1,600
 subrequests per 1,000 cycles at a 256 B granule, also for one long list with the next
-command queued behind it, at list latencies of 128 and 192 cycles. Release 1.1 changes only
-how the list reads share the element buffer (see "List read-ahead" below), and release 1.2
-only when a buffer slot is freed.
+command queued behind it, at list latencies of 128 and 192 cycles. The figures and floors
+are for LANES = 4, the built configuration. With LANES = n the lanes bound every case at
+n x 1,000 per 1,000 cycles. Release 1.1 changes only how the list reads share the element
+buffer (see "List read-ahead" below), and release 1.2 only when a buffer slot is freed.
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +651,11 @@ every access acts as a 32-bit access to the word that holds the address.
 
 Other offsets read 0 and ignore writes. ahb_hresp is always OKAY. Unused bits read 0. The
 four counters are kept in the core, are cleared by a core reset, and reach the registers
-as a snapshot that is refreshed continuously, so a read returns a value at most a few
-hundred nanoseconds old.
+as a snapshot that is refreshed continuously. A read returns counts at most 9 hclk and
+9 clk_core cycles old (10 for CMD_ACCEPTED and 11 for STRAY_CPL), counted from each event's
+handshake on its port to the edge that samples the read's address phase, and 3 hclk and
+2 clk_core cycles more where synchronizers take an extra edge. After hresetn the counters
+read 0 until the first snapshot (see Resets).
 
 A write to GRANULE or FOLD starts a transfer of both values to the core, and CFG_STATUS
 bit 0 is 0 until the core holds them. Commands accepted before that point use the values
@@ -715,7 +723,7 @@ Where requests meet
    * - a GRANULE or FOLD write while a transfer to the core is running
      - sent after it. The core never holds a mix of old and new values
    * - a counter read while the counter changes
-     - returns the last snapshot, which may be a few hundred nanoseconds old
+     - returns the last snapshot, within the age given under Registers
 
 Resets
 ------
@@ -734,12 +742,16 @@ clock with the clock running.
      - During hresetn alone
    * - command
      - cmd_ready low from the assertion. It rises once the core holds a complete
-       configuration again, within the bound below.
+       configuration again, within the bound below. A transfer that was running when the
+       core reset began is completed first, so cmd_ready can rise on values that a later
+       write replaces. CFG_STATUS shows when the core holds the current values.
      - unaffected. Commands accepted before the re-sent configuration arrives use the
        values the core held.
    * - AXI4 read
-     - m_axi_arvalid and m_axi_rready low from the assertion. rready rises within one
-       cycle of the release, and a stray beat is dropped and counted.
+     - m_axi_arvalid and m_axi_rready low from the assertion. rready rises at the fourth
+       clk_core edge after the release (three edges of the reset synchronizer, then the
+       ready flop), or the fifth where the release falls close to an edge. A stray beat is
+       dropped and counted.
      - unaffected
    * - retire
      - ret_valid low from the assertion. Commands in flight are lost and are not retired.
@@ -748,15 +760,18 @@ clock with the clock running.
      - ch<c>_sub_valid low from the assertion. Queued subrequests are lost.
      - unaffected
    * - completion
-     - ch<c>_cpl_ready low from the assertion, high again within one cycle of the release.
-       A completion for a slot not allocated since the reset is dropped and counted.
+     - ch<c>_cpl_ready low from the assertion, high again at the same edge as
+       m_axi_rready. A completion for a slot not allocated since the reset is dropped and
+       counted.
      - unaffected
    * - AHB-Lite
      - unaffected. The counters read as 0 after the next snapshot, and CFG_STATUS reads 0
        until the configuration is held again.
      - ahb_hreadyout high from the assertion, also in a stalled data phase, and every
        transfer ignored while hresetn is low. GRANULE and FOLD return to their reset
-       values, which are then sent to the core.
+       values, which are then sent to the core. The four counters read 0 until the first
+       snapshot after the release, at most 20 ns later at the nominal clocks (22.5 ns where
+       a synchronizer takes an extra edge).
 
 After a core reset, cmd_ready rises once the core holds the configuration again. The
 steps below run one after the other from the release of core_rst_n, with both clocks
