@@ -5,7 +5,7 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-# worst path through each port, by edge at the port, for the comparison with the timing model
+# the 20 worst paths through each port, by edge at the port, for the comparison with the timing model
 set folder $::env(HANDOFF_ARCS)
 file mkdir $folder
 foreach name $::env(HANDOFF_ARC_PORTS) {
@@ -17,7 +17,8 @@ foreach name $::env(HANDOFF_ARC_PORTS) {
   }
   foreach delay {max min} {
     foreach edge {rise fall} {
-      report_checks -${edge}_$side $port -path_delay $delay -format json > $folder/$name.$delay.$edge.json
+      report_checks -${edge}_$side $port -path_delay $delay -group_path_count 20 -endpoint_path_count 20 \
+        -format json > $folder/$name.$delay.$edge.json
     }
   }
 }

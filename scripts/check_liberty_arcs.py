@@ -177,12 +177,12 @@ def read_sdc(path):
 
 # flat timing
 
-def read_path(path):
+def read_paths(path):
     with open(path) as stream:
         checks = json.load(stream).get("checks", [])
     if not checks:
         raise Failure(f"{path}: no path")
-    return checks[0]
+    return checks
 
 
 def picoseconds(seconds):
@@ -228,17 +228,24 @@ def main():
         for port in args.ports:
             for delay in ("max", "min"):
                 for edge in ("rise", "fall"):
-                    check = read_path(os.path.join(args.flat, f"{port}.{delay}.{edge}.json"))
+                    checks = read_paths(os.path.join(args.flat, f"{port}.{delay}.{edge}.json"))
                     if port not in pins:
                         raise Failure(f"the model has no pin {port}")
                     output = pins[port][0].get("direction") == "output"
                     if output:
                         kind = "late" if delay == "max" else "early"
+                        # An exception on some paths to a port (the reset-to-port bounds) moves their required
+                        # time, so the worst slack need not be the latest or earliest arrival that the model's
+                        # arc gives. The extreme arrival of the paths reported is compared.
+                        values = [(flat_value(check, kind), check) for check in checks]
+                        pick = max if kind == "late" else min
+                        (flat, clock_slew, data_slew), check = pick(values, key=lambda item: item[0][0])
                         clock = check["source_clock"]
                     else:
                         kind = "setup" if delay == "max" else "hold"
+                        check = checks[0]
                         clock = check["target_clock"]
-                    flat, clock_slew, data_slew = flat_value(check, kind)
+                        flat, clock_slew, data_slew = flat_value(check, kind)
                     if output:
                         if port not in loads:
                             raise Failure(f"{args.sdc}: no load on {port}")
