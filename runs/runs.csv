@@ -40,3 +40,5 @@ grade_record_strip,c970b65,signoff,0.0188,0.000,0.0073,0,0,16248,recording run o
 clean_clone_hashes,30fa648 (clean clone: bash .ci/run then make check-release-hashes),hashes,,,,,,,the six layouts of releases 1.0 to 1.2 rebuilt from a clean clone with an empty build folder: all 18 listed hashes of final DEF netlist and GDS equal; check-release-hashes-bad fails on a changed hash as it must; CI 12 of 12 steps in 2323 s before it
 grade_open_base,38491f0 (layout of c970b65),signoff,0.0206,0.000,0.0050,0,0,16212,whole run of the grade's base with the open list in place: SIGNOFF OPEN; 26 checks passed; open bench coverage mutants gatesim (the bench's reset_core run); record check 27 of 27 equal
 grade_open_strip,b0b65a3 (layout of c970b65),signoff,0.0188,0.000,0.0073,0,0,16248,whole run of the grade's strip with the open list in place: SIGNOFF OPEN; 26 checks passed; open bench coverage mutants gatesim (the bench's reset_core run); record check 27 of 27 equal
+r14_1050_record_base,1bb1c24,signoff,0.0196,0.000,0.0060,0,0,16183,recording run of the 1.05 GHz base of release 1.4: SIGNOFF PASS; 29 checks passed; frozen ports pins pin_order outline against the 1.0 base 4 of 4; crossings 16 of 16; IR 1.671%; power 224.0 mW; utilization 61.53%; goals 7 of 7
+ci_clean_r14,92c0337 (clean clone: bash .ci/run),detailed route,,,,0,0,,CI of release 1.4 in a clean clone with an empty build folder and HOME: 6 of 6 steps passed in 1775 s (function_1050 211 s with coverage 3 of 3 and mutants 2 of 2; function_1150 31 s; crossing 113 s; flow_1050 1083 s; strip_1050 137 s; flow_1150 200 s)
