@@ -80,7 +80,7 @@ grade-scan-shift-strip: $(GRADE_STRIP)/final.gds
 
 # The grade drops into the slot of the 1.05 GHz base: against the 1.0 base final layout, no pin of any
 # edge may move, and the die stays.
-grade-slot-pins: $(GRADE_BASE)/final.gds $(BUILD)/final.def
+grade-slot-pins: $(GRADE_BASE)/final.gds $(BUILD)/final.gds
 	python3 scripts/compare_pins.py --base $(BUILD)/final.def --strip $(GRADE_BASE)/final.def --same-outline \
 	  | tee $(GRADE_BUILD)/slot_pins.txt
 
