@@ -42,3 +42,12 @@ grade_open_base,38491f0 (layout of c970b65),signoff,0.0206,0.000,0.0050,0,0,1621
 grade_open_strip,b0b65a3 (layout of c970b65),signoff,0.0188,0.000,0.0073,0,0,16248,whole run of the grade's strip with the open list in place: SIGNOFF OPEN; 26 checks passed; open bench coverage mutants gatesim (the bench's reset_core run); record check 27 of 27 equal
 r14_1050_record_base,1bb1c24,signoff,0.0196,0.000,0.0060,0,0,16183,recording run of the 1.05 GHz base of release 1.4: SIGNOFF PASS; 29 checks passed; frozen ports pins pin_order outline against the 1.0 base 4 of 4; crossings 16 of 16; IR 1.671%; power 224.0 mW; utilization 61.53%; goals 7 of 7
 ci_clean_r14,92c0337 (clean clone: bash .ci/run),detailed route,,,,0,0,,CI of release 1.4 in a clean clone with an empty build folder and HOME: 6 of 6 steps passed in 1775 s (function_1050 211 s with coverage 3 of 3 and mutants 2 of 2; function_1150 31 s; crossing 113 s; flow_1050 1083 s; strip_1050 137 s; flow_1150 200 s)
+r14_crossing_bench_first,uncommitted (before 1bb1c24),bench,,,,,,,first mend with the reset registered inside sgs_cdc: the locked bench at 952 ps failed 12 of 12 runs at their start (cmd_ready still low 14 cycles after the reset); the version of record keeps every release count and passes 12 of 12
+r14_crossing_check,6522f7a,synth,,,,,,,structural crossing check: the 1.0 synthesized netlist (sgs_cdc of 1.2) fails with 147 offenders among 149 crossing registers; the 1.4 synthesized netlists of both grades pass with 0
+r14_1050_flow_base,1bb1c24,finish,0.0199,0.000,0.0058,0,0,16373,1.05 GHz base of release 1.4 on the 1.0 die: own reports; utilization 62.25%; SLVT 9.7%; clock slew at most 59.2 ps; scan shift passes; equivalence to the 1.4 RTL proved; no pin moved against the 1.0 base
+r14_1050_flow_strip,1bb1c24,finish,0.0197,0.000,0.0054,0,0,16417,1.05 GHz strip of release 1.4 by the strip script: own reports; utilization 66.32%; SLVT 9.6%; clock slew at most 60.1 ps; scan shift passes; equivalence proved; pin comparison 0 moved west south east and north in order
+r14_1150_flow_base,1bb1c24,finish,0.0326,0.000,0.0071,0,0,16363,1.15 GHz base of release 1.4 on the 1.0 die: own reports; utilization 62.21%; SLVT 8.5%; clock slew at most 63.6 ps; scan shift passes; equivalence to the 1.4 RTL proved; no pin moved against the 1.0 base
+r14_1150_flow_strip,1bb1c24,finish,0.0153,0.000,0.0077,0,0,16412,1.15 GHz strip of release 1.4 by the strip script: own reports; utilization 66.30%; SLVT 8.5%; clock slew at most 63.1 ps; scan shift passes; equivalence proved; pin comparison 0 moved west south east and north in order
+r14_quick_slack,9e56f85 (layouts of 1bb1c24),slack,0.0161,0.000,0.0044,,,,sign-off command with --only frozen slack electrical (no sign-off) on the other three release 1.4 layouts: 1.05 GHz strip setup +20.3 ps hold +4.4 ps; 1.15 GHz base +35.1 ps +7.0 ps; 1.15 GHz strip +16.1 ps +7.5 ps; frozen electrical and slack pass on all three
+r14_clean_1050_base,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),signoff,0.0196,0.000,0.0060,0,0,16183,whole run of the 1.05 GHz base made by make signoff from a clean clone with an empty build folder and HOME: SIGNOFF PASS; 29 checks passed; figures equal to r14_1050_record_base; final DEF netlist and GDS byte for byte those of the main build
+r14_clean_1050_strip,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),signoff,0.0203,0.000,0.0044,0,0,16231,whole run of the 1.05 GHz strip made by make signoff: SIGNOFF PASS; 29 checks passed; frozen logic ports pin_order 0 changes against the 1.05 GHz base; IR 1.671%; power 224.0 mW; utilization 65.56%; die 36546.9 um2; goals 8 of 8

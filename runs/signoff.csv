@@ -144,6 +144,31 @@ murdochite_sgs_strip,synth_cells,101145
 murdochite_sgs_strip,timed_endpoints,79591
 murdochite_sgs_strip,utilization_pct,65.9835
 murdochite_sgs_strip,wire_length_um,830613
+murdochite_sgs_strip_1050,bench_aligned_subrequests_per_kcycle,4000
+murdochite_sgs_strip_1050,bench_busy_bank_completion_to_retire_cycles,13
+murdochite_sgs_strip_1050,bench_cmd_ready_after_reset_cycles,14
+murdochite_sgs_strip_1050,bench_completion_to_retire_cycles,7
+murdochite_sgs_strip_1050,bench_cycles,9177
+murdochite_sgs_strip_1050,bench_single_list_subrequests_per_kcycle_1k,4000
+murdochite_sgs_strip_1050,bench_single_list_subrequests_per_kcycle_256,3601
+murdochite_sgs_strip_1050,bench_single_list_subrequests_per_kcycle_256_queued,2762
+murdochite_sgs_strip_1050,bench_single_list_subrequests_per_kcycle_256_queued_192,1891
+murdochite_sgs_strip_1050,bench_single_list_subrequests_per_kcycle_4k,230
+murdochite_sgs_strip_1050,bench_subrequests_per_kcycle,2805
+murdochite_sgs_strip_1050,cell_area_um2,16231.2
+murdochite_sgs_strip_1050,core_area_um2,35716.3
+murdochite_sgs_strip_1050,die_area_um2,36546.9
+murdochite_sgs_strip_1050,excepted_endpoints,406
+murdochite_sgs_strip_1050,exceptions,11
+murdochite_sgs_strip_1050,hold_slack_ns,0.004363
+murdochite_sgs_strip_1050,max_delays_ns,0.952
+murdochite_sgs_strip_1050,period_ns,0.952
+murdochite_sgs_strip_1050,power_mw,223.968
+murdochite_sgs_strip_1050,setup_slack_ns,0.020302
+murdochite_sgs_strip_1050,synth_cells,97480
+murdochite_sgs_strip_1050,timed_endpoints,79631
+murdochite_sgs_strip_1050,utilization_pct,65.5642
+murdochite_sgs_strip_1050,wire_length_um,830489
 murdochite_sgs_strip_1150,bench_aligned_subrequests_per_kcycle,4000
 murdochite_sgs_strip_1150,bench_busy_bank_completion_to_retire_cycles,13
 murdochite_sgs_strip_1150,bench_cmd_ready_after_reset_cycles,14
