@@ -644,46 +644,59 @@ and ``build/handoff/strip_1.2/``, with the same files, names and checks as the 1
 views. Whether each 1.2 revision is signed off is stated in the README and in the run
 records.
 
-Release 1.3, the 1.15 GHz grade
--------------------------------
+Release 1.4, both clock grades
+------------------------------
 
-Release 1.3 is the release 1.2 logic implemented anew for a clk_core period of 869 ps
-(1.15 GHz), for an SoC that runs the memory fabric faster. For the SoC only the clock
-changes. The die, the macro places, every pin with its edge, layer, place and order, the
-supply pins, the port budgets in absolute time and the constraints of both modes are those
-of the 1.05 GHz base, so the grade drops into the same slot, and its strip revision into the
-strip's slot. The registers, the scan chains' ports and the cycle behaviour at every port
-are those of release 1.2, except that cmd_ready rises 15 clk_core edges after a core reset
-instead of 14, since the hclk part of the configuration handshake takes nine edges of the
-faster clock (interface specification, Resets).
+Release 1.4 is the release 1.2 logic with the crossing registers mended, implemented anew at
+two clk_core periods: 952 ps (1.05 GHz), which replaces release 1.2, and 869 ps (1.15 GHz),
+for an SoC that runs the memory fabric faster. For the SoC the die, the macro places, every
+pin with its edge, layer, place and order, the supply pins, the port budgets in absolute time
+and the constraints of both modes are those of the 1.0 base, so either grade drops into the
+same slot, and its strip revision into the strip's slot. The registers, the scan chains'
+ports and the cycle behaviour at every port are those of release 1.2. At 869 ps cmd_ready
+rises 15 clk_core edges after a core reset instead of 14, since the hclk part of the
+configuration handshake takes nine edges of the faster clock (interface specification,
+Resets).
+
+The mend changes what the other domain sees when a reset is asserted close to a clock edge:
+every register that carries the configuration, the counter snapshot, a request or an
+acknowledge across takes its reset from a registered copy, one edge after the reset, so the
+other side receives a whole word or none (specification, Configuration). A transfer that was
+due at the edge of the assertion can still complete with the values written before it. No
+port, pin, timing arc or constraint changes for it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 1.15 GHz grade against release 1.2
+     - 1.05 GHz grade
+     - 1.15 GHz grade
    * - clk_core period, crossing and reset-input bounds
-     - 869 ps (1.2: 952 ps)
+     - 952 ps
+     - 869 ps
    * - ports, pins and their layers, outline, supply pins
      - the same as the 1.0 base (no pin moved on any edge, ``make grade-slot-pins``)
+     - the same
    * - cells and their places, spare cells
      - a new layout; 32 spare groups with SLVT and LVT cells in place of 1.1's 36 RVT groups
+     - the same kinds of groups on the same grid
    * - threshold mix of the cells (base)
-     - 11.7% SLVT, 17.2% LVT, 71.1% RVT (1.2: 5.2%, 15.8%, 79.0%)
+     - 9.7% SLVT, 12.8% LVT, 77.5% RVT
+     - 8.5% SLVT, 20.4% LVT, 71.1% RVT
    * - power on the workload, estimate (base)
-     - 245.4 mW, of which 212.1 mW in the macros and 3.43 mW of leakage (1.2: 223.9 mW,
-       193.7 mW and 3.33 mW)
+     - 224.0 mW (release 1.2: 223.9 mW)
+     - 245.3 mW (release 1.3: 245.4 mW)
    * - static IR drop, estimate (base)
-     - 1.762% with 2.2 mW for each 128x64 macro and 3.9 mW for the context table (1.2: 1.553%
-       with 2.0 and 3.5 mW)
+     - 1.671% with 2.0 mW for each 128x64 macro and 3.5 mW for the context table
+     - 1.809% with 2.2 and 3.9 mW
 
 The power and drop are estimates on the abstract SRAM views, as described under "Figures
-that rest on the SRAM views", with the macro power scaled by the clock. The grade's timing
-also rests on the typical-only macro views with the 10% derate. The spare cells of the grade
-sit in 32 groups (``spare_00`` to ``spare_31``) of the same kinds as release 1.1's, whose
-small drives are SLVT and medium drives and flops LVT; they are placed with the logic and
-the spare flops are on the chains. ``make handoff`` builds the grade's views of both
-revisions under ``build/handoff/base_1.3/`` and ``build/handoff/strip_1.3/``, with the same
-files, names and checks as the earlier views and the grade's constraints. Whether each grade
-revision is signed off is stated in the README and in the run record "Release 1.3: the
-1.15 GHz grade".
+that rest on the SRAM views", with the macro power scaled by the clock. The timing of both
+grades also rests on the typical-only macro views with the 10% derate. The spare cells sit in
+32 groups (``spare_00`` to ``spare_31``) of the same kinds as release 1.1's, whose small drives
+are SLVT and medium drives and flops LVT; they are placed with the logic and the spare flops
+are on the chains. ``make handoff`` builds the views of both revisions of both grades under
+``build/handoff/base_1050/``, ``build/handoff/strip_1050/``, ``build/handoff/base_1150/`` and
+``build/handoff/strip_1150/``, with the same files, names and checks as the earlier views and
+each grade's constraints. Whether each revision is signed off is stated in the README and in
+the run record "Release 1.4: registered resets at the crossings".

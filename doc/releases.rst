@@ -10,11 +10,16 @@ level, so flat timing across a hierarchy does not arise.
 
 Releases 1.1 and 1.2 are changes on the closed layouts of the release before them. Their RTL
 and bench changes are patches in ``eco/`` that make applies to copies, so the 1.0 sources,
-flow and strip script stay as they are and make still rebuilds the 1.0, 1.1 and 1.2
-databases. Release 1.3 is a new implementation of the 1.2 logic at 1.15 GHz beside them.
-``make signoff`` checks the final DEFs, netlists and GDS of the earlier releases against the
-released hashes in ``signoff/release_hashes.sha256`` before it signs off the newest release.
-The GDS is written without dates, so a rebuilt GDS has the same bytes.
+flow and strip script stay as they are. Release 1.3 was a new implementation of the 1.2 logic
+at 1.15 GHz. Release 1.4 mends the crossing registers of the 1.2 logic and is a new run of the
+flow at both clock grades, 1.05 GHz and 1.15 GHz, on the outline and pins of the 1.0 base; it
+replaces releases 1.2 and 1.3 as the delivered logic. ``make signoff``, CI and ``make
+handoff`` build release 1.4 and the 1.0 base, whose final layout fixes its outline and pins.
+The ECO scripts and patches of releases 1.1 and 1.2 stay in the tree and keep their make
+targets. They are run by ``make signoff`` at commit 2459bd8, and ``make check-release-hashes``
+rebuilt the 1.0, 1.1 and 1.2 layouts to all 18 hashes of ``signoff/release_hashes.sha256`` in
+a clean clone of commit 30fa648. The GDS is written without dates, so a rebuilt GDS has the
+same bytes.
 
 In the tables, (F) marks a figure from the project's own checks and reports on the layouts
 that sign-off judged. Timing, power and drop figures rest on the abstract SRAM views and are
@@ -462,38 +467,54 @@ runs named above.
 Release 1.3, the 1.15 GHz grade
 -------------------------------
 
-Release 1.3 is the release 1.2 logic implemented anew at a clk_core period of 869 ps, on the
-die, macro places and pins of the 1.0 base. It is built from a copy of its own
-(``build/grade/src``, the 1.0 sources with the 1.1 and 1.2 patches), with its own
-constraints (``constraints/func_1150.sdc``), its own flow settings (``grade.mk``) and its own
-design file (``eco/design_1_3.json``), so the 1.05 GHz releases still rebuild to their hashes.
-``make grade`` builds both revisions under ``build/grade/``, ``make signoff-1.3`` runs the own
-checks and the sign-off command on ``signoff/murdochite_sgs_1150.toml`` and
-``signoff/murdochite_sgs_strip_1150.toml``. The trials, the reset branch and the spare cells
-are described in the run record "Release 1.3: the 1.15 GHz grade".
+Release 1.3 was the release 1.2 logic implemented anew at a clk_core period of 869 ps, on the
+die, macro places and pins of the 1.0 base, with its own constraints
+(``constraints/func_1150.sdc``) and flow settings (``grade.mk``). Its layouts are those of
+commit c970b65, described in the run record "Release 1.3: the 1.15 GHz grade". It was not
+signed off: every layout, timing, power and drop check passed on both revisions, but the
+locked testbench bounds cmd_ready after a core reset at 14 clk_core cycles, the interface's
+count at 952 ps, while at 869 ps the count is 15 and the logic takes 15. Release 1.4 carries
+the same grade with the mended logic.
 
-.. image:: ../runs/layout_1150.png
-   :alt: Release 1.3 base, cells and macros
+Release 1.4, the crossing mend at both grades
+---------------------------------------------
 
-The grade is not signed off. Every layout, timing, power and drop check passes on both
-revisions, but the locked testbench bounds cmd_ready after a core reset at 14 clk_core
-cycles, the interface's count at 952 ps. At 869 ps the count is 15, the grade's logic takes
-15, and the reset_core run fails. The run, and the gate-level, coverage and mutant checks
-that need it to pass, are listed in ``signoff/pending``, so the sign-off runs end open and the
-release bars cannot be applied. A copy of the design file with the interface's bound at
-869 ps passes every run and gives 100% line and branch coverage and 50 of 50 mutants caught
-(``make grade-function-diagnostic``, no sign-off). ``make signoff`` has not been run as one
-command on the grade's commit.
+In the 1.2 logic the load enables, requests and acknowledges of the registers that cross
+between hclk and clk_core were decided combinationally from resets that assert without a
+clock edge, so a reset asserted close to a load edge could hand the other domain a torn
+configuration word or counter snapshot. Release 1.4 takes the reset of every such register
+from a registered copy in the reset synchronizer, which asserts at the first edge after the
+reset and is released at the same edge (specification, Configuration and Resets). The RTL
+change is ``eco/rtl_1_4.patch``, applied after the 1.1 and 1.2 patches to the grades' copies
+(``build/grade_1050/src``, ``build/grade/src``). The structural check
+``scripts/crossing_resets.py`` finds 147 offending crossing registers of 149 in the 1.2 logic
+and none in the 1.4 logic. The fault, the test and the runs are described in the run record
+"Release 1.4: registered resets at the crossings".
+
+Both grades are the same flow and settings (``grade.mk``: the 1.0 base die, a reset branch to
+the port gates, 32 spare groups), with the constraints of each clock. The 1.05 GHz grade
+builds under ``build/grade_1050/`` and is signed off by ``signoff/murdochite_sgs_1050.toml``
+and ``signoff/murdochite_sgs_strip_1050.toml`` (the specification's limits, with the rate
+goals of releases 1.1 and 1.2), the 1.15 GHz grade under ``build/grade/`` by
+``signoff/murdochite_sgs_1150.toml`` and ``signoff/murdochite_sgs_strip_1150.toml``.
+``make signoff-1050`` and ``make signoff-1150`` run each grade's own checks and its two
+sign-off runs. The README gives the figures and which revisions are signed off.
+
+.. image:: ../runs/layout_1050.png
+   :alt: Release 1.4 base at 1.05 GHz, cells and macros
+
+The pictures ``runs/layout_1050.png`` and ``runs/layout_1150.png`` are drawn by ``make
+grade_picture`` from each grade's final base layout.
 
 Rebuilding
 ----------
 
-``make signoff`` rebuilds every layout of the four releases from the sources, checks the
-final DEFs, netlists and GDS of the 1.0, 1.1 and 1.2 layouts against their released hashes,
-and runs the own checks and the sign-off command on both grade configurations, one after the
-other. ``make signoff-1.0`` to ``make signoff-1.3`` sign off one release, and
-``make release`` and ``make release-1.0`` to ``make release-1.3`` do the same with the release
-bars.
+``make signoff`` builds the 1.0 base and both revisions of both release 1.4 grades from the
+sources, runs the crossing check on every synthesized and final netlist, the own checks of
+each grade, and the four sign-off runs one after the other (``make signoff-1.4``, or
+``make signoff-1050`` and ``make signoff-1150`` for one grade). ``make release`` does the same
+with the release bars. ``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2``
+keep signing off the released layouts of those releases and are no part of ``make signoff``.
 
 ``make signoff`` has been run as one command on a fresh clone with an empty build folder
 twice. On commit e3a6de9, before release 1.2, it built both revisions of releases 1.0 and 1.1
@@ -503,7 +524,8 @@ found the 1.0 and 1.1 final DEFs and netlists equal to their released hashes, pa
 own check, ran the undecided equivalence of the 1.1 netlist as its listed miss, and signed
 off both 1.2 revisions (SIGNOFF PASS, 30 checks each, record 27 of 27). It ended with exit 0
 after 233 minutes (run record "Three releases from a clean checkout"). The lockstep
-simulation (``make eco2-unequal``) joined ``make signoff`` after that run.
+simulation (``make eco2-unequal``) joined ``make signoff`` after that run. The clean run of
+release 1.4 is described in the run record "Release 1.4: registered resets at the crossings".
 
 Make targets
 ------------
@@ -564,9 +586,15 @@ Make targets
      - compares the rebuilt 1.0, 1.1 and 1.2 final DEFs, netlists and GDS with their released
        hashes
    * - ``make grade``, ``make grade-base-checks``, ``make grade-strip-checks``
-     - both revisions of the 1.15 GHz grade under ``build/grade/`` and their own checks
-       (floorplan, route, timing and clock reports, scan shift, threshold share per unit, the
-       pins against the 1.0 base and between the revisions)
+     - both revisions of the 1.15 GHz grade of release 1.4 under ``build/grade/`` and their own
+       checks (floorplan, route, timing and clock reports, scan shift, threshold share per unit,
+       the pins against the 1.0 base and between the revisions); with the variables of
+       ``GRADE_1050`` in ``grade.mk`` on the command line, the same for the 1.05 GHz grade under
+       ``build/grade_1050/``
+   * - ``make crossing-checks-synth``, ``make crossing-checks``, ``make crossing-resets-bad``
+     - the structural check of the crossing registers on both grades' synthesized netlists, and
+       on their final netlists as well; and its failure on the 1.0 netlist and on small bad
+       cases
    * - ``make grade-classes``, ``make grade-latency-rates``, ``make grade-bench``
      - the worst path of each class on the placed and routed base, the latency-bound rates at
        140 and 210 cycles, and the locked bench on the grade's logic
@@ -575,25 +603,27 @@ Make targets
    * - ``make grade-function-diagnostic``
      - coverage and mutants on the grade's RTL with the interface's reset bound at 869 ps, no
        sign-off
+   * - ``make ci-function-1050``, ``make ci-function-1150``, ``make ci-1050``,
+       ``make ci-1050-strip``, ``make ci-1150``
+     - the steps of continuous integration
    * - ``make ci-function``, ``make ci-early``, ``make ci-early-strip``
-     - the sign-off command on the RTL and on the placed layouts
+     - the sign-off command on the 1.0 RTL and on the placed 1.0 layouts
 
 Continuous integration
 ----------------------
 
-The test command, ``bash .ci/run``, runs ``make ci-function``, the 1.1 bench (``make
-ci-function-eco1``: the sign-off command's lock, design and bench checks on the 1.1 logic, and
-the 1.1 bench on the 1.0 logic), the 1.2 bench (``make ci-function-eco2``: the same checks on
-the 1.2 logic, the 1.2 bench on the 1.1 logic, the reader swap and the slot watch), ``make
-ci``, ``make ci-early``, the four-state reset check, ``make equivalence``, the scan shift, the
-strip revision through detailed routing with its equivalence to the RTL, the grade's bench
-(``make ci-function-grade``, whose reset_core run is a listed miss) and the grade's base
-through detailed routing with its route check and its equivalence to the grade's RTL (``make
-ci-grade``). It ends with a line of passed and failed steps. In a clean clone of commit
-30fa648 with an empty build folder and an empty ``HOME`` its twelve steps passed in 2,323
-seconds (39 minutes), the scan shift taking 659 of them and the grade's two steps 339. The
-strip's early check (about 6 minutes more), its equivalence to the frozen netlist, its scan
-shift, the pin comparison of the final layouts and the hand-off views run only in ``make
-signoff``, and so do the 1.1 and 1.2 ECOs, their own checks and their coverage and mutants,
-and the grade's strip, own checks and hand-off views. With the grade's two steps CI takes 39
-minutes, over its aim of 30.
+The test command, ``bash .ci/run``, runs six steps on release 1.4: the sign-off command's
+lock, design, bench, coverage and mutant checks on the 1.05 GHz logic (``make
+ci-function-1050``), its lock, design and bench checks on the 1.15 GHz logic, whose
+reset_core run is a listed miss (``make ci-function-1150``), the crossing check on both
+grades' synthesized netlists with its bad cases (``make crossing-checks-synth``), the 1.05 GHz
+base through detailed routing with the flow's checks and their bad cases, the four-state
+reset check, the equivalence of its final netlist, the scan shift and the early check of the
+placed layout (``make ci-1050``), its strip revision through detailed routing with its
+equivalence (``make ci-1050-strip``), and the 1.15 GHz base through detailed routing with its
+route check and equivalence (``make ci-1150``). It ends with a line of passed and failed
+steps. In a clean clone of commit 92c0337 with an empty build folder and an empty ``HOME`` the
+six steps passed in 1,775 seconds (30 minutes), the 1.05 GHz base taking 1,083 of them. The
+strips' scan shift, floorplan check and pin comparison, the crossing check of the final
+netlists, the 1.15 GHz strip, the worst path by class, the hand-off views and the sign-off
+runs run only in ``make signoff``.

@@ -51,3 +51,5 @@ r14_1150_flow_strip,1bb1c24,finish,0.0153,0.000,0.0077,0,0,16412,1.15 GHz strip 
 r14_quick_slack,9e56f85 (layouts of 1bb1c24),slack,0.0161,0.000,0.0044,,,,sign-off command with --only frozen slack electrical (no sign-off) on the other three release 1.4 layouts: 1.05 GHz strip setup +20.3 ps hold +4.4 ps; 1.15 GHz base +35.1 ps +7.0 ps; 1.15 GHz strip +16.1 ps +7.5 ps; frozen electrical and slack pass on all three
 r14_clean_1050_base,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),signoff,0.0196,0.000,0.0060,0,0,16183,whole run of the 1.05 GHz base made by make signoff from a clean clone with an empty build folder and HOME: SIGNOFF PASS; 29 checks passed; figures equal to r14_1050_record_base; final DEF netlist and GDS byte for byte those of the main build
 r14_clean_1050_strip,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),signoff,0.0203,0.000,0.0044,0,0,16231,whole run of the 1.05 GHz strip made by make signoff: SIGNOFF PASS; 29 checks passed; frozen logic ports pin_order 0 changes against the 1.05 GHz base; IR 1.671%; power 224.0 mW; utilization 65.56%; die 36546.9 um2; goals 8 of 8
+r14_clean_1150_base,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),signoff,0.0351,0.000,0.0070,0,0,16173,whole run of the 1.15 GHz base made by make signoff: SIGNOFF OPEN; 25 checks passed; open bench coverage mutants gatesim (the locked bench's reset_core run); frozen ports pins pin_order outline against the 1.0 base 0 changes; IR 1.809%; power 245.3 mW; utilization 61.49%
+r14_clean_1150_strip,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),stopped,,,,,,,the last step of the clean make signoff (whole run of the 1.15 GHz strip) was stopped after its first checks for the session's time; make signoff did not finish

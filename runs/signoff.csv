@@ -57,20 +57,20 @@ murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_256_queued,2762
 murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_256_queued_192,1891
 murdochite_sgs_1150,bench_single_list_subrequests_per_kcycle_4k,230
 murdochite_sgs_1150,bench_subrequests_per_kcycle,2805
-murdochite_sgs_1150,cell_area_um2,16212.4
+murdochite_sgs_1150,cell_area_um2,16172.5
 murdochite_sgs_1150,core_area_um2,37261.4
 murdochite_sgs_1150,die_area_um2,38107.2
 murdochite_sgs_1150,excepted_endpoints,406
 murdochite_sgs_1150,exceptions,11
-murdochite_sgs_1150,hold_slack_ns,0.005009
+murdochite_sgs_1150,hold_slack_ns,0.006957
 murdochite_sgs_1150,max_delays_ns,0.869
 murdochite_sgs_1150,period_ns,0.869
-murdochite_sgs_1150,power_mw,245.416
-murdochite_sgs_1150,setup_slack_ns,0.020617
-murdochite_sgs_1150,synth_cells,96033
-murdochite_sgs_1150,timed_endpoints,79623
-murdochite_sgs_1150,utilization_pct,61.641
-murdochite_sgs_1150,wire_length_um,860921
+murdochite_sgs_1150,power_mw,245.349
+murdochite_sgs_1150,setup_slack_ns,0.035066
+murdochite_sgs_1150,synth_cells,96141
+murdochite_sgs_1150,timed_endpoints,79631
+murdochite_sgs_1150,utilization_pct,61.4893
+murdochite_sgs_1150,wire_length_um,855252
 murdochite_sgs_eco1,bench_aligned_subrequests_per_kcycle,4000
 murdochite_sgs_eco1,bench_busy_bank_completion_to_retire_cycles,13
 murdochite_sgs_eco1,bench_cmd_ready_after_reset_cycles,14

@@ -9,14 +9,14 @@ per channel and slot in sixteen tally SRAMs and returns one retire word per comm
 command order for each requester. Registers sit on AHB-Lite.
 
 The block is one flat level, `murdochite_sgs`, in ASAP7 with 25 SRAM macros and about
-118,000 placed cells, on a die of 222.264 x 171.450 um. Every release has two revisions: the
+114,000 placed cells, on a die of 222.264 x 171.450 um. Every release has two revisions: the
 base outline, and the strip revision, whose north edge is moved south by 7.02 um (26 rows)
-for the grown host interface block by a script on the routed base database. Releases 1.0,
-1.1 and 1.2 form the 1.05 GHz grade, the last two as changes on the closed layouts before
-them. Release 1.3 is a 1.15 GHz grade of the 1.2 logic, implemented anew on the same outline
-and pins.
+for the grown host interface block by a script on the routed base database. The delivered
+logic is release 1.4: the release 1.2 logic with registered resets at the clock-domain
+crossings, laid out anew at two clock grades, 1.05 GHz and 1.15 GHz, on the outline and pins
+of release 1.0.
 
-![Base layout](runs/layout.png)
+![Release 1.4 base at 1.05 GHz](runs/layout_1050.png)
 
 The [specification](doc/plan.rst) gives the design, its floorplan and clocking, the
 [interface specification](doc/interface.rst) the ports and registers, the
@@ -26,60 +26,62 @@ their full tables of targets are in [Murdochite-SGS releases](doc/releases.rst).
 
 ## Targets against measured results
 
-| Figure | Target | 1.05 GHz, release 1.2, base | 1.05 GHz, release 1.2, strip | 1.15 GHz grade (release 1.3), base | 1.15 GHz grade, strip |
+| Figure | Target | 1.05 GHz, base | 1.05 GHz, strip | 1.15 GHz, base | 1.15 GHz, strip |
 |---|---|---|---|---|---|
-| clk_core period, worst setup slack | 952 ps (1.05 GHz), 869 ps (1.15 GHz) | +28.9 ps (S) | +28.4 ps (S) | +20.6 ps at 869 ps (G) | +18.8 ps at 869 ps (G) |
-| worst hold slack, every mode and corner | 0 ps | +8.7 ps (S) | +8.7 ps (S) | +5.0 ps (G) | +7.3 ps (G) |
-| port budgets | 380 ps west, 480 ps east, 1.1 ns AHB-Lite | met (R) | met (R) | met (G); reset to ch1_cpl_ready +86.0 ps (G) | met (G); reset to ch1_cpl_ready +87.9 ps (G) |
-| SLVT share | at most 35% of cells | met (F) | met (F) | 11.7% (F) | 11.7% (F) |
-| clock-path slew, every corner and mode | 75 ps | 67.7 ps (F) | 67.9 ps (F) | 59.5 ps (F) | 59.4 ps (F) |
-| utilization, sign-off goal; floorplan check | 62% base, 66% strip (61 to 63%, 65 to 67%) | 62.19% (S); 62.91% (C) | 66.22% (S); 66.97% (C) | 61.64% (G); 62.37% (F) | 65.63% (G); 66.38% (F) |
-| static IR drop, estimate | at most 3% per rail | 1.553% (S) | 1.553% (S) | 1.762% (G) | 1.901% (G) |
-| power on the workload, estimate | | 223.9 mW (S) | 223.9 mW (S) | 245.4 mW (G) | 245.4 mW (G) |
-| DRC, LVS, router violations | none | none (R, F) | none (R, F) | none (G, F) | none (G, F) |
-| workload rate, per 1,000 cycles | at least 2,400 | 2,805 (S) | 2,805 (S) | 2,805 (G) | 2,805 (G) |
-| aligned case | 4,000 | 4,000 (S) | 4,000 (S) | 4,000 (G) | 4,000 (G) |
-| one list of 1 KB elements | at least 4,000 | 4,000 (S) | 4,000 (S) | 4,000 (G) | 4,000 (G) |
-| one long list, next command queued, list latency 128 / 192 cycles | at least 1,600 | 2,762 / 1,891 (S) | 2,762 / 1,891 (S) | 2,762 / 1,891 (G) | 2,762 / 1,891 (G) |
-| completion-to-retire latency | at most 9 cycles | 7 cycles (S) | 7 cycles (S) | 7 cycles (G) | 7 cycles (G) |
-| final netlist equal to the release's RTL | proved | proved (S, F) | proved (S, F) | proved (F) | proved (F) |
-| pin comparison with the base | west, south, east unmoved, north in order | | passes (F) | no pin moved against the 1.0 base (F) | passes (F) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars (R) | SIGNOFF PASS, 30 checks, release bars (R) | not signed off: SIGNOFF OPEN, 26 checks pass, bench, coverage, mutants and gatesim open on the reset_core run (O) | not signed off: SIGNOFF OPEN, 26 checks pass, bench, coverage, mutants and gatesim open on the reset_core run (O) |
-| runs, commit | | S `eco2_record_base`, R `eco2_release_base`, F own checks, of 401f8cd; C `clean_eco2_base` of 9ac43ee | S `eco2_record_strip`, R `eco2_release_strip`, F own checks, of 401f8cd; C `clean_eco2_strip` of 9ac43ee | G `grade_record_base`, O `grade_open_base`, F own checks, of c970b65 | G `grade_record_strip`, O `grade_open_strip`, F own checks, of c970b65 |
+| clk_core period, worst setup slack | 952 ps (1.05 GHz), 869 ps (1.15 GHz) | +19.6 ps (S) | +20.3 ps (S) | +35.1 ps at 869 ps (S) | +16.1 ps at 869 ps (Q) |
+| worst hold slack, every mode and corner | 0 ps | +6.0 ps (S) | +4.4 ps (S) | +7.0 ps (S) | +7.5 ps (Q) |
+| port budgets | 380 ps west, 480 ps east, 1.1 ns AHB-Lite | met (S) | met (S) | met (S) | met (Q) |
+| SLVT share | at most 35% of cells | 9.7% (F) | 9.6% (F) | 8.5% (F) | 8.5% (F) |
+| clock-path slew, every corner and mode | 75 ps | 59.2 ps (F) | 60.1 ps (F) | 63.6 ps (F) | 63.1 ps (F) |
+| utilization, sign-off goal; floorplan check | 62% base, 66% strip (61 to 63%, 65 to 67%) | 61.53% (S); 62.25% (F) | 65.56% (S); 66.32% (F) | 61.49% (S); 62.21% (F) | not run; 66.30% (F) |
+| static IR drop, estimate | at most 3% per rail | 1.671% (S) | 1.671% (S) | 1.809% (S) | not run |
+| power on the workload, estimate |  | 224.0 mW (S) | 224.0 mW (S) | 245.3 mW (S) | not run |
+| DRC, LVS, router violations | none | none (S, F) | none (S, F) | none (S, F) | router: none (F); DRC, LVS not run |
+| crossing registers loaded from flops only | no asynchronous net in a load cone | 0 of 149 offend (F) | 0 of 149 offend (F) | 0 of 149 offend (F) | 0 of 149 offend (F) |
+| workload rate, per 1,000 cycles | at least 2,400 | 2,805 (S) | 2,805 (S) | 2,805 (S) | the base's logic |
+| aligned case | 4,000 | 4,000 (S) | 4,000 (S) | 4,000 (S) | the base's logic |
+| one list of 1 KB elements | at least 4,000 | 4,000 (S) | 4,000 (S) | 4,000 (S) | the base's logic |
+| one long list, next command queued, list latency 128 / 192 cycles | at least 1,600 | 2,762 / 1,891 (S) | 2,762 / 1,891 (S) | 2,762 / 1,891 (S) | the base's logic |
+| completion-to-retire latency | at most 9 cycles | 7 cycles (S) | 7 cycles (S) | 7 cycles (S) | the base's logic |
+| final netlist equal to the release's RTL | proved | proved (S, F) | proved (S, F) | proved (S, F) | proved (F); logic 0 changes against the base (Q) |
+| pin comparison | west, south, east unmoved, north in order | no pin moved against the 1.0 base (F) | passes (F) | no pin moved against the 1.0 base (F) | passes (F) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (S) | SIGNOFF PASS, 29 checks (S) | not signed off: SIGNOFF OPEN, 25 checks pass, bench, coverage, mutants and gatesim open on the reset_core run (S) | not signed off: whole run stopped for time; frozen, slack and electrical pass (Q) |
 
-The run names are those of [runs/runs.csv](runs/runs.csv). S is the recording sign-off run,
-whose figures stand in [runs/signoff.csv](runs/signoff.csv), and R the release run with the
-release bars, both on the layouts that make built from commit 401f8cd
-([Release 1.2 sign-off](runs/release_1_2.rst)). F marks the project's own checks of that
-commit ([Release 1.2: the 1 KB element rate in metal alone](runs/eco2.rst)), and C the clean
-`make signoff` run of commit 9ac43ee, whose final DEFs and netlists are byte for byte those
-of 401f8cd ([Three releases from a clean checkout](runs/clean_signoff_1_2.rst)). In the 1.15 GHz
-columns G is the grade's recording sign-off run, O a whole run with the open list (commits
-38491f0 and b0b65a3), and F the own checks, all on the layouts of commit c970b65 ([Release 1.3: the 1.15 GHz grade](runs/grade.rst)); the grade's power and
-drop take 2.2 mW for each 128x64 macro and 3.9 mW for the context table. "Met" gives
-a check's verdict where the record holds no figure. Timing, power and drop rest on the
-abstract SRAM views and are estimates. The power adds the specification's fixed macro power
-to the views' own, so the drop is pessimistic.
+S marks the sign-off runs that `make signoff` made as one command from a clean clone of
+commit 9e56f85, with an empty build folder and `HOME` (run names `r14_clean_*` in
+[runs/runs.csv](runs/runs.csv), figures in [runs/signoff.csv](runs/signoff.csv)), and F the
+project's own checks of the same layouts, which are byte for byte those that make builds from
+commit 1bb1c24 on (run record [Release 1.4: registered resets at the crossings](runs/release_1_4.rst)).
+In the 1.15 GHz strip column Q is a run of the sign-off command with `--only frozen,slack,electrical`
+(no sign-off) on the same layout, since its whole run in the clean `make signoff` was stopped
+for the session's time (run `r14_quick_slack`); "not run" marks a figure with no run on that
+layout. Timing, power and drop rest on the abstract SRAM views and are estimates. The
+1.15 GHz power and drop take 2.2 mW for each 128x64 macro and 3.9 mW for the context table.
+The power adds the specification's fixed macro power to the views' own, so the drop is
+pessimistic.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off in both revisions, each configuration with SIGNOFF
-PASS in a whole run with the release bars. Their figures above come from the 1.2 layouts of
-commit 401f8cd. The rebuilt 1.0, 1.1 and 1.2 layouts are held to their released hashes, now
-with the GDS, which is written without dates: in a clean clone of commit 30fa648 all 18
-hashes of their final DEFs, netlists and GDS matched.
+Release 1.4 at 1.05 GHz is signed off in both revisions: `murdochite_sgs_1050` and
+`murdochite_sgs_strip_1050` ended in SIGNOFF PASS (29 checks each) in the clean `make signoff`
+run of commit 9e56f85, and every own check passed. It replaces release 1.2 as the delivered
+1.05 GHz logic. The release bars (`make release`) have not been applied to it.
 
-Release 1.3, the 1.15 GHz grade, is not signed off. Both revisions pass every layout,
-timing, power and drop check of the sign-off command, and the own checks, on the layouts of
-commit c970b65 ([Release 1.3: the 1.15 GHz grade](runs/grade.rst)). The locked testbench
-bounds cmd_ready after a core reset at 14 clk_core cycles, the interface's count at 952 ps,
-while at 869 ps the count is 15 and the grade's logic takes 15. Its reset_core run therefore
-fails, and the gate-level, coverage and mutant checks that need it to pass cannot pass
-either. These, and the clean-checkout run of `make signoff` on the grade's commit, which has
-not been made, are listed in [signoff/pending](signoff/pending). One check stays a listed
-miss of `make signoff` for release 1.2: the equivalence checker ends undecided on the 1.1
-final netlist against the 1.2 RTL, and a lockstep simulation shows the two unequal
-(`make eco2-unequal`).
+Release 1.4 at 1.15 GHz is not signed off. Its layouts pass every layout, timing, power and
+drop check that was run, and the own checks, but the locked testbench bounds cmd_ready after
+a core reset at 14 clk_core cycles, the interface's count at 952 ps, while at 869 ps the count
+is 15 and the logic takes 15. Its reset_core run therefore fails, and the gate-level,
+coverage and mutant checks that need it to pass cannot pass either; these are listed in
+[signoff/pending](signoff/pending). A copy of the design file with the bound at 869 ps passes
+every run, with 100% of lines (1,101) and branches (398) covered and 30 of 30 and 20 of 20
+mutants caught (`make grade-function-diagnostic`, no sign-off). In the clean `make signoff`
+run the 1.15 GHz base ended in SIGNOFF OPEN with 25 checks passed and only those four open. The strip's whole run was stopped after its first checks, so
+it has no whole run on this layout; its frozen, slack and electrical checks pass in a run of
+their own, and the strip's rows in runs/signoff.csv are still those of the release 1.3 layout.
+This is listed in signoff/pending.
+
+Releases 1.0, 1.1 and 1.2 stay signed off as released; their layouts rebuild at commit
+2459bd8, and the 1.0 base, which make still builds, equals its released hashes.
 
 ## Building
 
@@ -90,24 +92,23 @@ runs are listed in [tools/README.rst](tools/README.rst). The flow also needs Ope
 KLayout, Verilator and the ASAP7 kit of the flow scripts in `$FLOW_HOME`. Link `build/` to a
 folder under `/var/cache` before the first run.
 
-| Release | Layouts | Own checks and sign-off |
-|---|---|---|
-| 1.0 | `make finish strip` | `make signoff-1.0` |
-| 1.1 | `make eco1-base eco1-strip`, on the 1.0 layouts | `make signoff-1.1` |
-| 1.2 | `make eco2-base eco2-strip`, on the 1.1 layouts | `make signoff-1.2` |
-| 1.3 | `make grade`, a new implementation of the 1.2 logic at 869 ps | `make signoff-1.3` |
-
-`make signoff` rebuilds every layout of the four releases from a clean checkout, checks the
-final DEFs, netlists and GDS of the 1.0, 1.1 and 1.2 layouts against their released hashes
-in `signoff/release_hashes.sha256`, and signs off release 1.3, its two runs one after the
-other. `make release` and `make release-1.0` to `make release-1.3` do the same with the
-release bars. `make handoff` builds and checks the hand-off views of every release in both
+`make signoff` builds the 1.0 base, whose final layout fixes the outline and pins, and both
+revisions of both release 1.4 grades from a clean checkout, runs the crossing check on every
+netlist and each grade's own checks, and then the four sign-off runs one after the other.
+`make signoff-1050` and `make signoff-1150` do one grade, and `make release` applies the
+release bars. `make handoff` builds and checks the hand-off views of both grades in both
 revisions under `build/handoff/`. `make model` runs the Murphi protocol models outside CI
 (apt package rumur).
 
-The test command is `bash .ci/run`. It runs the function checks of the four releases, the
-flow at full size through detailed routing, the early check on the placed layout, the
-four-state reset check, equivalence, the scan shift, the strip revision through detailed
-routing, and the grade's base through detailed routing with its equivalence, and ends with a
-line of passed and failed steps. The other make targets and what
-runs only in `make signoff` are listed in [Murdochite-SGS releases](doc/releases.rst).
+The ECO scripts and patches of releases 1.1 and 1.2 stay in the tree with their make targets
+(`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make check-release-hashes`) but
+are no part of `make signoff`, CI or `make handoff`. They run in `make signoff` at commit
+2459bd8, and in a clean clone of commit 30fa648 they rebuilt the released 1.0, 1.1 and 1.2
+layouts to all 18 hashes in `signoff/release_hashes.sha256`.
+
+The test command is `bash .ci/run`. It runs the bench of release 1.4 at both clocks, the
+crossing check, the 1.05 GHz base through detailed routing with the flow's checks, the
+four-state reset check, equivalence, the scan shift and the early check, its strip revision
+through detailed routing with its equivalence, and the 1.15 GHz base through detailed routing
+with its equivalence, and ends with a line of passed and failed steps. The other make targets
+and what runs only in `make signoff` are listed in [Murdochite-SGS releases](doc/releases.rst).
