@@ -217,6 +217,47 @@ it stays listed in ``signoff/pending``. The run log ended:
   SIGNOFF OPEN murdochite_sgs_1150 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; ...
   make[1]: *** [ci.mk:203: signoff-1150] Terminated
 
+The check lines of the 1.05 GHz base's run in the clean ``make signoff``:
+
+::
+
+  signoff 1.6d: murdochite_sgs_1050 (block, asap7); logs in build/signoff/murdochite_sgs_1050
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 82 s
+  PASS  placement    4 of 4 items passed, 102 s
+  PASS  coverage     3 of 3 items passed, 120 s
+  PASS  structure    7 of 7 items passed, 149 s
+  PASS  grid         7 of 7 items passed, 162 s
+  PASS  design       14 of 14 items passed, 184 s
+  PASS  frozen       4 of 4 items passed, 338 s
+  PASS  equiv        6 of 6 items passed, 500 s
+  PASS  lvs          7 of 7 items passed, 500 s
+  PASS  bench        17 of 17 items passed, 510 s
+  PASS  macros       11 of 11 items passed, 1121 s
+  PASS  parasitics   3 of 3 items passed, 1152 s
+  PASS  electrical   13 of 13 items passed, 1153 s
+  PASS  slack        45 of 45 items passed, 1158 s
+  PASS  corners      11 of 11 items passed, 1158 s
+  PASS  crossings    16 of 16 items passed, 1183 s
+  PASS  rtl          7 of 7 items passed, 1204 s
+  PASS  power        4 of 4 items passed, 1592 s
+  PASS  routing      6 of 6 items passed, 1827 s
+  PASS  ir           2 of 2 items passed, 2086 s
+  PASS  gatesim      24 of 24 items passed, 2930 s
+  PASS  exceptions   3 of 3 items passed, 3328 s
+  PASS  clocks       13 of 13 items passed, 3329 s
+  PASS  constrained  19 of 19 items passed, 3329 s
+  PASS  sdc          24 of 24 items passed, 3330 s
+  PASS  drc          3 of 3 items passed, 3336 s
+  PASS  mutants      2 of 2 items passed, 3548 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS murdochite_sgs_1050: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Not checked
 -----------
 
