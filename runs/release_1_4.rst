@@ -29,7 +29,7 @@ cone of a source's D input may hold no asynchronous net: a reset port, or the ou
 flop with an asynchronous clear or preset. A reset synchronizer stage that crosses may land
 only on synchronizer first stages.
 
-.. list-table:: Crossing check
+.. list-table:: Crossing check (run ``r14_crossing_check``, commit 6522f7a)
    :header-rows: 1
 
    * - Netlist
@@ -79,7 +79,7 @@ Both grades are the same flow and settings (``grade.mk``), differing in the cloc
 (``constraints/func.sdc``, ``constraints/func_1150.sdc``). The flow figures are the own reports
 of the final databases.
 
-.. list-table:: Flow and own checks
+.. list-table:: Flow and own checks (runs ``r14_1050_flow_*`` and ``r14_1150_flow_*``, layouts of commit 1bb1c24)
    :header-rows: 1
 
    * - Figure
@@ -164,7 +164,7 @@ every release 1.4 layout, byte for byte those of the main build, ran the crossin
 six netlists and its bad cases, every own check of both grades, and the four sign-off runs one
 after the other.
 
-.. list-table:: Sign-off runs of the clean make signoff
+.. list-table:: Sign-off runs of the clean make signoff (runs ``r14_clean_*``, commit 9e56f85; the 869 ps strip's figures from ``r14_quick_slack``)
    :header-rows: 1
 
    * - Figure
@@ -258,6 +258,86 @@ The check lines of the 1.05 GHz base's run in the clean ``make signoff``:
   N/A   record       25 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS murdochite_sgs_1050: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The check lines of the 1.05 GHz strip's run in the same ``make signoff``:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 46 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  coverage     3 of 3 items passed, 78 s
+  PASS  placement    4 of 4 items passed, 80 s
+  PASS  structure    7 of 7 items passed, 134 s
+  PASS  grid         7 of 7 items passed, 135 s
+  PASS  bench        17 of 17 items passed, 139 s
+  PASS  design       14 of 14 items passed, 166 s
+  PASS  frozen       3 of 3 items passed, 453 s
+  PASS  equiv        6 of 6 items passed, 470 s
+  PASS  crossings    16 of 16 items passed, 578 s
+  PASS  lvs          7 of 7 items passed, 644 s
+  PASS  parasitics   3 of 3 items passed, 1338 s
+  PASS  electrical   13 of 13 items passed, 1339 s
+  PASS  slack        45 of 45 items passed, 1345 s
+  PASS  corners      11 of 11 items passed, 1347 s
+  PASS  macros       11 of 11 items passed, 1462 s
+  PASS  rtl          7 of 7 items passed, 1556 s
+  PASS  routing      6 of 6 items passed, 1949 s
+  PASS  power        4 of 4 items passed, 1955 s
+  PASS  ir           2 of 2 items passed, 2684 s
+  PASS  gatesim      24 of 24 items passed, 2858 s
+  PASS  drc          3 of 3 items passed, 3068 s
+  PASS  mutants      2 of 2 items passed, 3360 s
+  PASS  exceptions   3 of 3 items passed, 3374 s
+  PASS  clocks       13 of 13 items passed, 3375 s
+  PASS  constrained  19 of 19 items passed, 3375 s
+  PASS  sdc          24 of 24 items passed, 3377 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS murdochite_sgs_strip_1050: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The check lines of the 1.15 GHz base's run in the same ``make signoff``:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 89 s
+  OPEN  coverage     1 of 2 items passed, 113 s
+  PASS  placement    4 of 4 items passed, 124 s
+  PASS  structure    7 of 7 items passed, 154 s
+  PASS  design       14 of 14 items passed, 168 s
+  PASS  grid         7 of 7 items passed, 194 s
+  PASS  frozen       4 of 4 items passed, 433 s
+  PASS  lvs          7 of 7 items passed, 595 s
+  PASS  equiv        6 of 6 items passed, 640 s
+  PASS  parasitics   3 of 3 items passed, 1178 s
+  PASS  electrical   13 of 13 items passed, 1178 s
+  PASS  slack        45 of 45 items passed, 1185 s
+  PASS  corners      11 of 11 items passed, 1198 s
+  PASS  crossings    16 of 16 items passed, 1199 s
+  PASS  macros       11 of 11 items passed, 1406 s
+  PASS  power        4 of 4 items passed, 1926 s
+  PASS  routing      6 of 6 items passed, 2008 s
+  OPEN  bench        16 of 17 items passed, 2009 s
+  PASS  rtl          7 of 7 items passed, 2051 s
+  PASS  ir           2 of 2 items passed, 2253 s
+  OPEN  mutants      0 of 1 items passed, 2517 s
+  OPEN  gatesim      22 of 24 items passed, 3057 s
+  PASS  drc          3 of 3 items passed, 3567 s
+  PASS  exceptions   3 of 3 items passed, 4277 s
+  PASS  clocks       13 of 13 items passed, 4278 s
+  PASS  constrained  19 of 19 items passed, 4278 s
+  PASS  sdc          24 of 24 items passed, 4278 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN murdochite_sgs_1150 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
 Not checked
 -----------
 
@@ -267,5 +347,5 @@ synchronizer depth or whether the handshake holds the data stable. The registere
 samples an asynchronously cleared stage, so it can go metastable when a reset asserts close
 to an edge; each load then still sees one value, but its resolution time is not analysed. No
 netlist simulation with delays was run. A probe copy of the bench (not committed) printed the
-first counter load 17 to 20 ns after each release of hresetn in the reset_ahb run, within the
-20 ns that the interface specification derives.
+first counter load 17 to 20 ns after each release of hresetn in the reset_ahb run (run
+``r14_probe_counters``), within the 20 ns that the interface specification derives.

@@ -53,3 +53,5 @@ r14_clean_1050_base,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),s
 r14_clean_1050_strip,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),signoff,0.0203,0.000,0.0044,0,0,16231,whole run of the 1.05 GHz strip made by make signoff: SIGNOFF PASS; 29 checks passed; frozen logic ports pin_order 0 changes against the 1.05 GHz base; IR 1.671%; power 224.0 mW; utilization 65.56%; die 36546.9 um2; goals 8 of 8
 r14_clean_1150_base,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),signoff,0.0351,0.000,0.0070,0,0,16173,whole run of the 1.15 GHz base made by make signoff: SIGNOFF OPEN; 25 checks passed; open bench coverage mutants gatesim (the locked bench's reset_core run); frozen ports pins pin_order outline against the 1.0 base 0 changes; IR 1.809%; power 245.3 mW; utilization 61.49%
 r14_clean_1150_strip,9e56f85 (clean clone: make signoff SIGNOFF_FLAGS=--record),stopped,,,,,,,the last step of the clean make signoff (whole run of the 1.15 GHz strip) was stopped after its first checks for the session's time; make signoff did not finish
+r14_probe_counters,uncommitted probe copy of the 1.4 logic of 1bb1c24,bench,,,,,,,a copy of the bench's reset_ahb run with display statements in the register block (not committed): the first counter load after each release of hresetn came 17 to 20 ns later; passes as the unmodified run does
+r14_1150_diagnostic,1bb1c24 (make grade-function-diagnostic),bench,,,,,,,coverage and mutants on the 1.15 GHz logic from a copy of the design file with +ready_bound=15 (no sign-off): every bench run passes; lines 1101 of 1101 and branches 398 of 398 covered; mutants 30 of 30 and 20 of 20 in control logic caught; ends SIGNOFF FAIL only because the pending rows of the listed miss find nothing failing in the copy

@@ -50,8 +50,9 @@ their full tables of targets are in [Murdochite-SGS releases](doc/releases.rst).
 S marks the sign-off runs that `make signoff` made as one command from a clean clone of
 commit 9e56f85, with an empty build folder and `HOME` (run names `r14_clean_*` in
 [runs/runs.csv](runs/runs.csv), figures in [runs/signoff.csv](runs/signoff.csv)), and F the
-project's own checks of the same layouts, which are byte for byte those that make builds from
-commit 1bb1c24 on (run record [Release 1.4: registered resets at the crossings](runs/release_1_4.rst)).
+project's own checks of the same layouts (runs `r14_1050_flow_*`, `r14_1150_flow_*` and
+`r14_crossing_check`), which are byte for byte those that make builds from commit 1bb1c24 on
+(run record [Release 1.4: registered resets at the crossings](runs/release_1_4.rst)).
 In the 1.15 GHz strip column Q is a run of the sign-off command with `--only frozen,slack,electrical`
 (no sign-off) on the same layout, since its whole run in the clean `make signoff` was stopped
 for the session's time (run `r14_quick_slack`); "not run" marks a figure with no run on that
@@ -74,7 +75,8 @@ is 15 and the logic takes 15. Its reset_core run therefore fails, and the gate-l
 coverage and mutant checks that need it to pass cannot pass either; these are listed in
 [signoff/pending](signoff/pending). A copy of the design file with the bound at 869 ps passes
 every run, with 100% of lines (1,101) and branches (398) covered and 30 of 30 and 20 of 20
-mutants caught (`make grade-function-diagnostic`, no sign-off). In the clean `make signoff`
+mutants caught (`make grade-function-diagnostic`, run `r14_1150_diagnostic` of commit 1bb1c24,
+no sign-off). In the clean `make signoff`
 run the 1.15 GHz base ended in SIGNOFF OPEN with 25 checks passed and only those four open. The strip's whole run was stopped after its first checks, so
 it has no whole run on this layout; its frozen, slack and electrical checks pass in a run of
 their own, and the strip's rows in runs/signoff.csv are still those of the release 1.3 layout.
