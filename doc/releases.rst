@@ -623,7 +623,8 @@ placed layout (``make ci-1050``), its strip revision through detailed routing wi
 equivalence (``make ci-1050-strip``), and the 1.15 GHz base through detailed routing with its
 route check and equivalence (``make ci-1150``). It ends with a line of passed and failed
 steps. In a clean clone of commit 92c0337 with an empty build folder and an empty ``HOME`` the
-six steps passed in 1,775 seconds (30 minutes), the 1.05 GHz base taking 1,083 of them. The
+six steps passed in 1,775 seconds (30 minutes, run ``ci_clean_r14``), the 1.05 GHz base taking
+1,083 of them. The
 strips' scan shift, floorplan check and pin comparison, the crossing check of the final
 netlists, the 1.15 GHz strip, the worst path by class, the hand-off views and the sign-off
 runs run only in ``make signoff``.
